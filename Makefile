@@ -30,7 +30,7 @@ FINAL_TIMING := $(REPORT_DIR)/final_timing_$(SIGNOFF_STAGE).txt
 export SIGNOFF_STAGE
 
 .PHONY: flow synth floorplan pdn global_place scan place timing ir check-floorplan check-floorplan-bad check-scan \
-  check-scan-bad clean-flow cts global_route route eco final signoff FORCE
+  check-scan-bad clean-flow cts global_route route_first route eco final signoff FORCE
 flow: timing ir check-floorplan check-floorplan-bad
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -42,6 +42,7 @@ timing: $(REPORT_DIR)/placed_timing.txt
 ir: $(REPORT_DIR)/ir.txt
 cts: $(BUILD_DIR)/cts.odb
 global_route: $(BUILD_DIR)/global_route.odb
+route_first: $(BUILD_DIR)/routed_first.odb
 route: $(BUILD_DIR)/final.odb
 eco: $(BUILD_DIR)/eco.odb
 final: $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_TIMING)
@@ -61,8 +62,9 @@ INPUTS_timing := flow/timing.tcl $(COMMON_TCL) $(SDC_FILES)
 INPUTS_power := flow/power.tcl $(COMMON_TCL) $(SDC_FILES)
 INPUTS_ir := flow/ir.tcl $(COMMON_TCL)
 INPUTS_check := scripts/check_floorplan.tcl $(COMMON_TCL)
-INPUTS_cts := flow/cts.tcl $(COMMON_TCL) $(FLOW_SDC)
-INPUTS_global_route := flow/global_route.tcl $(COMMON_TCL) $(FLOW_SDC)
+INPUTS_cts := flow/cts.tcl flow/hold_mode.tcl $(COMMON_TCL) $(SDC_FILES)
+INPUTS_global_route := flow/global_route.tcl flow/hold_mode.tcl flow/route_layers.tcl $(COMMON_TCL) $(SDC_FILES)
+INPUTS_route_first := flow/route_first.tcl $(COMMON_TCL)
 INPUTS_route := flow/route.tcl $(COMMON_TCL)
 INPUTS_extract := flow/extract.tcl $(COMMON_TCL)
 INPUTS_eco := flow/eco.tcl $(COMMON_TCL) $(FLOW_SDC)
@@ -156,15 +158,36 @@ check-floorplan-bad: $(BUILD_DIR)/placed.odb
 
 
 # Clock trees, global and detailed routing, fill
+# The tree and global routing stages repair on the flow's SDC, and then repair hold once in each mode's own SDC
+# (flow/hold_mode.tcl), on a working copy that becomes the stage's database when every mode has passed.
+define hold_modes
+	$(call run_stage,$(1)_hold_func,env STAGE=$(1) MODE=func DB=$(2) openroad -exit flow/hold_mode.tcl)
+	$(call run_stage,$(1)_hold_bist,env STAGE=$(1) MODE=bist DB=$(2) openroad -exit flow/hold_mode.tcl)
+	$(call run_stage,$(1)_hold_shift,env STAGE=$(1) MODE=shift DB=$(2) openroad -exit flow/hold_mode.tcl)
+	$(call run_stage,$(1)_hold_capture,env STAGE=$(1) MODE=capture DB=$(2) openroad -exit flow/hold_mode.tcl)
+	@cat $(REPORT_DIR)/$(1)_hold_*.txt | grep "^$(1) "
+endef
+
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(STAMP_DIR)/cts.sha256
 	$(call run_stage,cts,openroad -exit flow/cts.tcl)
 	@grep "^cts:" $(LOG_DIR)/cts.log
+	@cp $(BUILD_DIR)/cts_flow.odb $(BUILD_DIR)/cts_modes.odb
+	$(call hold_modes,cts,$(BUILD_DIR)/cts_modes.odb)
+	@mv $(BUILD_DIR)/cts_modes.odb $@
 
 $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb $(STAMP_DIR)/global_route.sha256
 	$(call run_stage,global_route,openroad -exit flow/global_route.tcl)
 	@grep "^global route:\|GRT-0096\|Total overflow\|^Total " $(LOG_DIR)/global_route.log | tail -4
+	@cp $(BUILD_DIR)/global_route_flow.odb $(BUILD_DIR)/global_route_modes.odb
+	$(call hold_modes,global_route,$(BUILD_DIR)/global_route_modes.odb)
+	@mv $(BUILD_DIR)/global_route_modes.odb $@
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/global_route.odb $(STAMP_DIR)/route.sha256
+# Detailed routing in two stages, each with its database, so that a stop costs one stage
+$(BUILD_DIR)/routed_first.odb: $(BUILD_DIR)/global_route.odb $(STAMP_DIR)/route_first.sha256
+	$(call run_stage,route_first,openroad -exit flow/route_first.tcl)
+	@grep "DRT-0199\|Number of violations" $(LOG_DIR)/route_first.log | tail -1
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/routed_first.odb $(STAMP_DIR)/route.sha256
 	$(call run_stage,route,openroad -exit flow/route.tcl)
 	@grep "DRT-0199\|Number of violations" $(LOG_DIR)/route.log | tail -2
 

@@ -131,6 +131,12 @@ if {$test_clocks} {
     # scan_en and test_mode change only while every register runs on tck, so their paths to registers on the
     # functional clocks are false. Without this the crossing bounds would hold a port timed at 40% of tck to 888 ps.
     set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks {pix_clk fab_clk}]
+    # Pixel and AHB ports on tck. In the functional and BIST modes the test arm of the clock muxes is cut, and in
+    # shift and capture these ports are timed against tck by those modes' own budgets, which hold repair reads
+    # mode by mode. The port budgets against tck through the muxes belong to no mode, and they bound the input
+    # port registers so tightly that setup repair could not fix them and hold repair left them alone.
+    set_false_path -from [concat $pixel_in [get_ports m_axis_tready] $ahb_in] -to [get_clocks tck]
+    set_false_path -from [get_clocks tck] -to [concat [get_ports s_axis_tready] $bayer_out $ahb_out]
     # Fabric registers launched by one clock and captured by the other
     set_max_delay 1876.1 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks tck]
     # Hold is not defined between asynchronous clocks

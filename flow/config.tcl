@@ -8,6 +8,7 @@ set lib_dir $run_dir/lib
 
 # Machine
 set threads 8
+set route_threads 12
 
 # Libraries
 set vt_tags {L SL}
@@ -28,7 +29,9 @@ proc corner_libs {corner} {
 
 # Synthesis
 set synth_period_ps 888.88
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+# AO221, AO32, OA211, OA222 and OA33 are left out: their M1 pins leave the router no clean M2 access, and in
+# run r08 they carried over 7,000 of the 12,500 M2 end-of-line and short markers (2.1 a cell for AO221x1)
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* AO221x* AO32x* OA211x* OA222x* OA33x*}
 
 # Floorplan
 set core_margin 2.16
@@ -44,3 +47,10 @@ set supply_volts 0.63
 
 # Placement
 set place_density 0.60
+
+# Timing repair
+# The HB delay cells, barred with the other small cells above, are freed for hold repair alone. On run r08's clock
+# tree they mended about three times the hold slack a buffer that BUFx2 did.
+set setup_margin 10
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

@@ -252,8 +252,9 @@ report_worst_slack -min >> $report_dir/cts_before_repair.txt
 
 # Slew and load of the split gates' enables, then setup, then hold at both corners with a small margin for extraction
 repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -268,4 +269,4 @@ puts [format "cts: worst setup slack %.1f ps, worst hold slack %.1f ps" [expr {[
   [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
 global_connect
-write_db $build_dir/cts.odb
+write_db $build_dir/cts_flow.odb

@@ -9,12 +9,7 @@ set_dont_use $dont_use
 
 set report_dir $run_dir/reports
 
-# Signals on M2 to M7 (M1 holds the cells' pins and rails), clocks from M4. M2 is the most crowded layer, so the
-# router leaves more of it free for pin access in detailed routing.
-set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-$max_layer 0.20
+source flow/route_layers.tcl
 
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -verbose
@@ -27,8 +22,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
@@ -48,4 +44,4 @@ puts [format "global route: worst setup slack %.1f ps, TNS %.1f ps, worst hold s
 
 global_connect
 write_guides $build_dir/global_route.guide
-write_db $build_dir/global_route.odb
+write_db $build_dir/global_route_flow.odb

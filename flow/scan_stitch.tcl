@@ -93,16 +93,37 @@ proc band_order {flops band_height north} {
   return [lmap item $keyed {lindex $item 2}]
 }
 
-set by_x [lsort -real -index 1 $flops]
+# Every chain ends on test clock flops. scan_out is timed against tck in every mode, so a chain that ended on a
+# pixel or fabric flop would read as a crossing into tck in the functional and BIST modes. The TAP's flops are shared
+# out by x, a run of them at the end of each chain, and the strips take the rest.
+set test_flops {}
+set strip_flops {}
+foreach flop $flops {
+  if {$domain([lindex $flop 0]) eq "tck"} {
+    lappend test_flops $flop
+  } else {
+    lappend strip_flops $flop
+  }
+}
+set test_count [llength $test_flops]
+if {$test_count < $chain_count} {
+  error "only $test_count test clock scan flops for $chain_count chain ends"
+}
+set test_by_x [lsort -real -index 1 $test_flops]
+set strip_count [llength $strip_flops]
+set by_x [lsort -real -index 1 $strip_flops]
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set first [expr {$chain * $flop_count / $chain_count}]
-  set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+  set first [expr {$chain * $strip_count / $chain_count}]
+  set last [expr {($chain + 1) * $strip_count / $chain_count - 1}]
   set strip [lrange $by_x $first $last]
   set half [expr {[llength $strip] / 2}]
   set west [band_order [lrange $strip 0 [expr {$half - 1}]] $band_height 1]
   set east [band_order [lrange $strip $half end] $band_height 0]
-  lappend chains [concat $west $east]
+  set first [expr {$chain * $test_count / $chain_count}]
+  set last [expr {($chain + 1) * $test_count / $chain_count - 1}]
+  set tail [lmap flop [lrange $test_by_x $first $last] {lindex $flop 0}]
+  lappend chains [concat $west $east $tail]
 }
 
 # Flops of one domain are kept together, in the order above, so that a chain changes domain at most twice. The
@@ -240,6 +261,70 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lset chains $chain $stitched
 }
 puts "Synchronizers chained first stage to second: $synchronizers, [llength $homeless] of them moved to another chain"
+
+# Chain ends
+# The last flop of a chain must be a test clock flop that feeds no register of another clock and is no synchronizer
+# stage, so that scan_out carries no crossing. Where the order ends otherwise, the nearest such flop before it is
+# moved to the end.
+proc feeds_other_domain {flop} {
+  global domain
+  set nets {}
+  foreach pin {Q QN} {
+    set iterm [$flop findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set seen [dict create]
+  while {[llength $nets] > 0 && [dict size $seen] < 5000} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        return 1
+      }
+      if {[$master isSequential]} {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+          return 1
+        }
+        if {[net_domain [$clock_pin getNet]] ne $domain($flop)} {
+          return 1
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  if {[llength $nets] > 0} {
+    error "fan-out of [$flop getName] not traced to its registers"
+  }
+  return 0
+}
+proc can_end_chain {flop} {
+  global domain in_synchronizer
+  expr {$domain($flop) eq "tck" && ![info exists in_synchronizer($flop)] && ![feeds_other_domain $flop]}
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set order [lindex $chains $chain]
+  set index [expr {[llength $order] - 1}]
+  while {$index >= 0 && ![can_end_chain [lindex $order $index]]} {
+    incr index -1
+  }
+  if {$index < 0} {
+    error "chain $chain has no flop that can end it"
+  }
+  set end [lindex $order $index]
+  lset chains $chain [concat [lreplace $order $index $index] [list $end]]
+}
 
 # Nets
 proc output_net {inst pin} {
