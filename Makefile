@@ -67,7 +67,7 @@ INPUTS_global_route := flow/global_route.tcl flow/hold_mode.tcl flow/route_layer
 INPUTS_route_first := flow/route_first.tcl $(COMMON_TCL)
 INPUTS_route := flow/route.tcl $(COMMON_TCL)
 INPUTS_extract := flow/extract.tcl $(COMMON_TCL)
-INPUTS_eco := flow/eco.tcl $(COMMON_TCL) $(FLOW_SDC)
+INPUTS_eco := flow/eco.tcl flow/eco_route.tcl flow/route_layers.tcl $(COMMON_TCL) $(SDC_FILES)
 INPUTS_gds := scripts/write_netlist.tcl
 INPUTS_final_timing := flow/final_timing.tcl $(COMMON_TCL) $(SDC_FILES)
 
@@ -195,9 +195,17 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/routed_first.odb $(STAMP_DIR)/route.sha256
 $(RUN_DIR)/final.spef: $(BUILD_DIR)/final.odb $(STAMP_DIR)/extract.sha256
 	$(call run_stage,extract_final,env DB=$(BUILD_DIR)/final.odb SPEF=$@ openroad -exit flow/extract.tcl)
 
+# One session for the flow's SDC and one for each mode on a working copy, then the routing of what they changed
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/final.odb $(RUN_DIR)/final.spef $(STAMP_DIR)/eco.sha256
-	$(call run_stage,eco,openroad -exit flow/eco.tcl)
-	@grep "^eco" $(LOG_DIR)/eco.log
+	@cp $(BUILD_DIR)/final.odb $(BUILD_DIR)/eco_work.odb
+	$(call run_stage,eco_flow,env MODE=flow openroad -exit flow/eco.tcl)
+	$(call run_stage,eco_func,env MODE=func openroad -exit flow/eco.tcl)
+	$(call run_stage,eco_bist,env MODE=bist openroad -exit flow/eco.tcl)
+	$(call run_stage,eco_shift,env MODE=shift openroad -exit flow/eco.tcl)
+	$(call run_stage,eco_capture,env MODE=capture openroad -exit flow/eco.tcl)
+	@cat $(REPORT_DIR)/eco_summary_*.txt | grep "^eco"
+	$(call run_stage,eco_route,openroad -exit flow/eco_route.tcl)
+	@grep "DRT-0199\|Number of violations" $(LOG_DIR)/eco_route.log | tail -1
 
 # Netlist for simulation, and the GDS streamed with the platform's layer map; the SRAMs have no layout, so their
 # cells stay empty
