@@ -93,6 +93,38 @@ detailed_placement
 # Tree on M5 and above, LVT buffers
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
+
+# Registers on a net above the leaves
+# The tree builder can leave a register or two on a net that also drives leaf buffers across the die (run r08: two
+# port registers on a level-5 net, 85 ps of clock slew at the typical corner against 60). Each such group gets a
+# leaf buffer of its own beside it.
+set lifted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set feeds_buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match clkbuf_* [$inst getName]]} {
+      set feeds_buffers 1
+    } elseif {[regexp {^(SDF|DFF|ASYNC)} [[$inst getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {!$feeds_buffers || [llength $registers] == 0} continue
+  set xs [lmap iterm $registers {expr {[[[$iterm getInst] getBBox] xMin] / double($dbu)}}]
+  set ys [lmap iterm $registers {expr {[[[$iterm getInst] getBBox] yMin] / double($dbu)}}]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set pins [lmap iterm $registers {
+    get_pins [string map {[ \[ ] \]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+    -buffer_name clkbuf_lifted -net_name clknet_lifted
+  lappend lifted "[$net getName] [llength $registers]"
+}
+puts "Registers moved off nets above the leaves: [join $lifted {, }]"
 write_db $build_dir/cts_tree.odb
 
 # Port budgets follow the built tree, so the constraints are read again with propagated clocks
