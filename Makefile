@@ -247,8 +247,16 @@ final-timing-mode:
 signoff: $(FINAL_GDS) $(FINAL_NETLIST)
 	bash scripts/signoff.sh
 
-.PHONY: final-timing
+.PHONY: final-timing final-timing-bad
 final-timing: $(FINAL_TIMING)
+	@python3 scripts/check_final_timing.py $(FINAL_TIMING)
+
+# The check on run r08's summary, with negative slack and no SRAM pin figures, must fail
+final-timing-bad:
+	@if python3 scripts/check_final_timing.py tests/cases/final_timing_negative/summary.txt > $(LOG_DIR)/final_timing_bad.log; then \
+	  echo "the final timing check passed negative slack"; exit 1; \
+	fi
+	@grep -c "^FAIL" $(LOG_DIR)/final_timing_bad.log | sed 's/$$/ failures found in the bad summary/'
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth.v $(BUILD_DIR)/*.odb $(RUN_DIR)/logs $(RUN_DIR)/reports $(RUN_DIR)/stamps

@@ -38,3 +38,25 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 puts [format "mode %-8s corner %-4s worst setup slack %8.1f ps  TNS %9.1f ps  worst hold slack %8.1f ps" $mode $corner \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
   [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+# SRAM pins
+# Each macro's clock pin hangs on the register tree beside its collar, so every macro input's own slack is reported
+set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "direction == input"]
+proc worst_to {pins delay} {
+  set worst ""
+  foreach path_end [find_timing_paths -to $pins -path_delay $delay -group_path_count 1] {
+    set slack [get_property $path_end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "no timed path to the SRAM pins"
+  }
+  return $worst
+}
+report_checks -to $sram_pins -path_delay max -format end -group_path_count 3 >> $report
+report_checks -to $sram_pins -path_delay min -format end -group_path_count 3 >> $report
+puts [format "mode %-8s corner %-4s SRAM pins setup %8.1f ps  hold %8.1f ps" $mode $corner \
+  [expr {[worst_to $sram_pins max] * 1e12}] [expr {[worst_to $sram_pins min] * 1e12}]]
+

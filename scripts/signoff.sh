@@ -33,6 +33,7 @@ signoff run signoff/rmsc.toml -j "${SIGNOFF_JOBS:-8}" -D stage="$stage" --out "b
 signoff_job=$!
 
 step final-timing make final-timing
+step final-timing-bad make final-timing-bad
 step slvt make check-slvt
 step slvt-bad make check-slvt-bad
 step clock-report make clock-report CLOCK_DB="build/rmsc/$stage.odb"
