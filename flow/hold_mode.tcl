@@ -12,11 +12,11 @@ set_dont_use $dont_use
 unset_dont_use $hold_cells
 set report_dir $run_dir/reports
 
-# After global routing the parasitics come from a new global route, which the repair then updates
+# After global routing the parasitics come from a new global route, which the repair then updates. It runs
+# without the detailed router's pin access, which takes six minutes here and changes little for the estimate.
 set routed [expr {$::env(STAGE) eq "global_route"}]
 if {$routed} {
   source flow/route_layers.tcl
-  pin_access
   global_route -congestion_iterations 50
   estimate_parasitics -global_routing
 } else {
