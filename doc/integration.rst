@@ -1,36 +1,381 @@
 RMSC integration notes
 ======================
 
-RMSC is one flat hard block. The ISP carries two instances and hands each a vertical stripe of the frame in turn. This
-page lists what the ISP and the chip top must do for the block to give seamless frames and to be tested.
+RMSC is a quad-pixel remosaic engine with phase-disparity compensation, delivered as one flat hard block in ASAP7. It
+takes one vertical stripe of a quad-Bayer frame at a time, two 12-bit subpixels a cycle at 1.125 GHz, and returns the
+stripe as standard Bayer at two pixels a cycle. Ten 256x128 SRAMs hold the line buffers and two 256x32 SRAMs the
+disparity map. Configuration sits on an AHB-Lite slave at 533 MHz, and production test uses 16 scan chains and memory
+BIST under the block's own JTAG TAP at 100 MHz. The ISP carries two instances and gives each a stripe in turn.
+
+The outline is 336.6 by 168.3 um (56,650 um2), with the SRAMs in one row along the north edge and the logic below them.
+The block is not signed off. Unless a line says otherwise, the figures on this page come from run r08, the last run
+that took the block to GDS and through a whole sign-off run. Its misses are listed in the block's front page (RMSC
+remosaic engine, section What is closed and what is open). Run r09 is under way and has measured nothing yet.
+
+Ports and budgets
+-----------------
+
+Each interface has its pins on one edge. A budget is the share of the clock period that belongs to logic outside the
+block: an input may arrive that long after the clock edge, and an output must be captured that long before the next
+one. Budgets count from the mean clock arrival at the block's port registers, and every minimum is 0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 7 41 9 25
+
+   * - interface
+     - edge
+     - ports
+     - clock
+     - budget
+   * - pixel input, AXI4-Stream
+     - west
+     - ``s_axis_tdata[23:0]``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser`` in, ``s_axis_tready`` out
+     - ``pix_clk``
+     - 400 ps in, 400 ps out
+   * - pixel clock and reset
+     - west
+     - ``pix_clk``, ``pix_rst_n``
+     -
+     - ``pix_rst_n`` asynchronous, 888.88 ps from the port to the reset synchronizer
+   * - Bayer output, AXI4-Stream
+     - east
+     - ``m_axis_tdata[23:0]``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser`` out, ``m_axis_tready`` in
+     - ``pix_clk``
+     - 578 ps out, 578 ps in
+   * - AHB-Lite slave and interrupt
+     - south
+     - ``fab_clk``, ``fab_rst_n``, ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``,
+       ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready`` in, ``ahb_hreadyout``, ``ahb_hrdata[31:0]``,
+       ``ahb_hresp``, ``ahb_irq`` out
+     - ``fab_clk``
+     - 938.05 ps (50%) in and out, ``fab_rst_n`` included
+   * - JTAG
+     - south
+     - ``tck``, ``trst_n``, ``tms``, ``tdi`` in, ``tdo``, ``tdo_en`` out
+     - ``tck``
+     - 4,000 ps (40%) in and out
+   * - scan and test mode
+     - south
+     - ``test_mode``, ``scan_en``, ``scan_in[15:0]`` in, ``scan_out[15:0]`` out
+     - ``tck``
+     - 4,000 ps (40%) in and out
+
+In scan shift and capture every port is timed against ``tck`` at 40% of its period. The budgets assume a
+``BUFx2_ASAP7_75t_L`` driving each input and 10 fF on each output. What the ports carry, cycle by cycle, is in the
+interface specification.
+
+The pins lie in short groups (run r08). The pixel input, its clock and its reset are on M4 at 68.3 to 73.9 um up the
+west edge, and the Bayer output is on M4 at 64.7 to 69.9 um up the east edge. On the south edge, on M5, the AHB group
+spans 165.5 to 182.4 um from the west corner and the test group 201.2 to 208.7 um.
+
+Run r08 misses hold at some input-port registers against the minimum of 0 ns: by 44.5 ps at the pixel input
+(``u_in_stream.spare_beat``) in the functional mode, and by 55.9 ps from the AHB inputs in shift and capture. Removal
+from ``pix_rst_n`` misses by 32.0 ps in shift and capture. These belong to the block and are open. A top timed against
+this database will see them at the block's inputs.
+
+Clocks
+------
+
+The three clocks are asynchronous to each other, and the top needs no phase or frequency relation between them. Every
+crossing inside the block goes through a synchronizer or is held data qualified by one, and is bounded inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 18 42
+
+   * - clock
+     - frequency
+     - period
+     - setup uncertainty
+     - mean insertion delay, slow corner (run r08)
+   * - ``pix_clk``
+     - 1.125 GHz
+     - 888.88 ps
+     - 26.7 ps
+     - 473 ps at the registers (86 ps spread), 560 ps at the SRAM clock pins
+   * - ``fab_clk``
+     - 533 MHz
+     - 1,876.1 ps
+     - 56.3 ps
+     - 485 ps
+   * - ``tck``
+     - 100 MHz
+     - 10,000 ps
+     - 300 ps
+     - 495 ps
+
+Hold uncertainty is 8 ps on every clock, and on-chip variation is 5%. The insertion delays were reported on the routed
+database with placement estimates for the wires. The fabric tree is delayed on purpose to match the pixel tree, so that
+the two agree in test mode, where both run on ``tck``. ``tdo`` and ``tdo_en`` change on the falling edge of ``tck``.
+
+Resets
+------
+
+All three resets are active low, and each resets its own domain. The table gives what a reset does when it is asserted
+alone, with the other two domains running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 30 59
+
+   * - reset
+     - assertion and release
+     - effect when asserted alone
+   * - ``pix_rst_n``
+     - asserts asynchronously, releases on the second ``pix_clk`` edge through the reset synchronizer
+     - ``s_axis_tready`` and ``m_axis_tvalid`` fall at once, with or without a clock, and stay low until the pixel
+       logic is out of reset. A stripe in progress is lost. The AHB registers keep their values, and
+       ``STATUS.BUSY`` reads 0 within 4 ``fab_clk`` cycles. A BIST run is abandoned and its results clear.
+   * - ``fab_rst_n``
+     - AHB HRESETn, used directly as a synchronous reset, so it must be released synchronously to ``fab_clk``
+     - The registers return to their reset values. A running stripe goes on with the configuration it started with,
+       and the next stripe takes the reset values. No transfer is taken while it is low, and a transfer in the first
+       cycle after release is taken.
+   * - ``trst_n``
+     - asynchronous, released in step with ``tck`` (recovery and removal timed against it)
+     - The TAP goes to Test-Logic-Reset with IDCODE selected, the BIST start request clears, and ``tdo`` and
+       ``tdo_en`` go low, all without a ``tck`` edge. A BIST run in progress completes. A Shift-IR that starts on the
+       first ``tck`` after release works.
+
+The pixel and fabric logic reset synchronously, so their clocks must run while the reset is low. The simulations hold
+``pix_rst_n`` low for at least 25 ``pix_clk`` cycles and ``fab_rst_n`` for at least six ``fab_clk`` cycles, and
+shorter resets have not been simulated. ``trst_n`` must be pulsed at power-up even where the TAP is never used, with
+``tck`` held low, so that the BIST start request cannot come up set. The bench pulses it for 25 ns.
+
+No order of release is required. The bench releases each reset alone while the other two domains run, and checks an
+access in the first cycle after each. Registers may be written while ``pix_rst_n`` is still low, because the pixel
+domain copies every register before its first stripe after reset. A BIST request that is already set when
+``pix_rst_n`` is released starts no run, because a run starts only on a rise of the request. At power-up the bench
+pulses ``trst_n`` first, then releases ``pix_rst_n``, then ``fab_rst_n``.
+
+Modes
+-----
+
+Two pins set the mode. ``test_mode`` selects ``tck`` in place of ``pix_clk`` and ``fab_clk`` through a static mux at
+each of those clock ports, and ``scan_en`` switches the scan flops to their scan input and opens every clock gate.
+
+=========  ===========  =========  ===========  ===============================================
+mode       test_mode    scan_en    BIST         clocks used
+=========  ===========  =========  ===========  ===============================================
+func       0            0          idle         ``pix_clk``, ``fab_clk``, ``tck`` if the TAP is used
+shift      1            1          idle         ``tck`` at 100 MHz
+capture    1            0          idle         ``tck`` at 100 MHz
+bist       0            0          running      ``pix_clk``, ``tck``, and ``fab_clk`` to read ``STATUS``
+=========  ===========  =========  ===========  ===============================================
+
+In the application ``test_mode``, ``scan_en`` and ``scan_in[15:0]`` are tied low. Because the clock mux is a plain AO22
+cell, ``test_mode`` must change only while the clocks are stopped, to avoid a short clock pulse. In test mode the pixel
+reset synchronizer is bypassed, and ``pix_rst_n`` then resets the pixel logic directly.
 
 Stripes
 -------
 
-Every stripe origin and width must be a multiple of 16 columns, so that all stripes share one block grid with the full
-frame. A block's disparity reads one or two column pairs beyond the block, and the resampler and interpolator reach up to
-ten columns beyond a pixel, so the blocks next to an inner stripe edge see extended columns rather than the neighbour's.
-Overlap neighbouring stripes by 64 columns and discard 32 output columns at each inner stripe edge. Columns from 32 on
-then agree bit for bit with a single wide stripe. The outer edges of the frame use the block's edge extension.
+A stripe's origin in the frame and its width must both be multiples of 16 columns, so that every stripe shares the
+frame's block grid. Neighbouring stripes overlap by 64 columns, and 32 output columns are discarded at each inner
+stripe edge, so that each frame column is kept from exactly one stripe. For example, a first stripe of 2,560 columns
+keeps columns 0 to 2,527, and the second starts at column 2,496 and keeps columns from 2,528 on. Each further stripe of
+full width adds 2,496 columns. At the outer edges of the frame nothing is discarded, and the block's own edge
+extension applies.
 
-Stripes run full height, and each stripe starts afresh: the first block row is smoothed against itself, so stripes can be
-issued to either instance in any order.
+The overlap is needed because the block extends the columns at each edge of a stripe. The horizontal disparity search
+reads one column pair beyond its block, and the filters reach ten columns beyond a pixel, so the blocks beside an
+inner edge see extended columns instead of the neighbour's. The reference model's test cuts stripes from a wider
+one and finds differences up to 18 columns in from a cut and none from column 32 on. That test runs at ``H_SEARCH``
+3 and 4. The block is built with 2, whose reach is no larger, and that setting is not in the test.
 
-Program ``WIDTH``, ``HEIGHT``, ``CONF_SHIFT``, the three gains and their inverses before a stripe. A write while a stripe
-runs applies to the next stripe. Leave at least 16 ``pix_clk`` cycles between the last write and the stripe's ``tuser``.
-The gains come from the ISP's white-balance statistics. ``GAIN`` scales each colour down to the level of the weakest, so
-it lies from 65 to 256 and no highlight clips, and ``INV`` is its reciprocal (65536 / ``GAIN``, rounded).
+Stripes run the full frame height, which must be a multiple of 4 from 8 to 16,380 rows. Each stripe starts afresh, and
+the first block row is smoothed against itself, so stripes can go to either instance in any order.
 
-Clocks and resets
------------------
+Before a stripe the ISP programs ``WIDTH``, ``HEIGHT``, ``CONF_SHIFT``, the three gains and their inverses, and sets
+``CTRL.ENABLE``. Every stripe of a frame must use the same gains and ``CONF_SHIFT``, or the kept columns no longer
+match those of one wide stripe. A write while a stripe runs applies to the next stripe. At least 16 ``pix_clk`` cycles
+must pass between the data phase of the last write and the stripe's ``tuser`` beat. The gains come from the ISP's
+white-balance statistics. ``GAIN`` scales each colour down to the level of the weakest, so that it lies from 65 to 256
+and no highlight clips, and ``INV`` is its reciprocal (65536 / ``GAIN``, rounded, at most 1008).
 
-``pix_clk``, ``fab_clk`` and ``tck`` are asynchronous to each other, and each domain can be reset alone (see the reset
-table of the specification). ``fab_rst_n`` must be released synchronously to ``fab_clk``, as AHB requires. Tie
-``test_mode``, ``scan_en`` and ``scan_in`` low in the application, and hold ``tck`` low with ``trst_n`` pulsed at power-up.
+Output starts once the first six rows of a stripe have been written, and the last five rows drain with no input. A new
+stripe's first beat is taken only once the window has read the previous stripe's last column pair. From the first
+output beat of a stripe to its last the block sustains two pixels a cycle (2.0 in sign-off's workload run of run r08),
+and a sink that drops ``m_axis_tready`` for ``n`` cycles costs ``n`` cycles.
 
-Test
-----
+Power
+-----
 
-Scan uses 16 chains, shifted at 100 MHz on ``tck`` with ``test_mode`` high. Memory BIST is started and read through the
-TAP (``BIST_CTRL``, ``BIST_STATUS``) and also shows in ``STATUS`` and ``BIST_FAIL``. The SRAMs have no redundancy, so a
-failing macro is logged by address and bit, and the part is binned.
+The block's supply pins are its VDD and VSS straps on M8 and M9, which carry power only. Coordinates below are strap
+centres from the block's south-west corner, read from run r08's routed database.
+
+=====  ==========  ======  ==========================  ==========================  ===============
+layer  direction   width   VDD centres                 VSS centres                 straps per net
+=====  ==========  ======  ==========================  ==========================  ===============
+M8     horizontal  1.6 um  y = 5.66 um + 5 um steps    y = 3.16 um + 5 um steps    33
+M9     vertical    1.6 um  x = 5.66 um + 5 um steps    x = 3.16 um + 5 um steps    66 VDD, 67 VSS
+=====  ==========  ======  ==========================  ==========================  ===============
+
+Below them, straps on M7, M6 and M5 take the supply down to the M1 and M2 rails, and denser M5 straps over each SRAM
+reach its M4 supply pins.
+
+Power comes from bumps at a 50 um pitch in a VDD and VSS checkerboard. The block's analysis places 25 um pads at
+(25 + 50i, 25 + 50j) um from its south-west corner, for i from 0 to 6 and j from 0 to 2, with VDD where i + j is even.
+That gives 11 VDD and 10 VSS bumps over the block. Each bump feeds the M9 straps of its own net under its pad. The
+chip's bump grid must fall on these positions, or the block's drop has to be analysed again with the real ones.
+
+The block owns every layer from M1 to M7 over its whole outline. It routes signals on M2 to M7 (clocks from M4), M1
+holds the cells' pins and rails, and the supply grid uses M1, M2 and M5 to M9 with vias through M3 and M4. The top must
+not route over the block on M1 to M7, which the abstract obstructs. M8 and M9 over the block carry the block's straps
+and nothing else.
+
+The specification limits the static drop to 3% per rail at 1.25 times peak power. Static drop is linear in current, so
+this is 2.4% at peak. The limit covers the whole path from the supply to the cells, and the drop of the levels above
+the block, up to its bump feed points, adds to the block's own. Peak power is that of the remosaic workload, which our
+power comparison finds above concurrent BIST on all twelve SRAMs. Sign-off's power and IR checks of run r08 (on its
+routed database, with the configuration mended at commit a05d636) measured 116.8 mW at the slow corner, 45.7 mW of it
+in the SRAMs, about 185 mA at 0.63 V. The drop was computed with ideal supplies at the bump feed points.
+
+=====  ======================  ==================  ========================
+rail   block, run r08          limit at peak       left for the levels above
+=====  ======================  ==================  ========================
+VDD    9.23 mV, 1.47%          15.1 mV, 2.4%       5.9 mV, 0.93%
+VSS    8.52 mV, 1.35%          15.1 mV, 2.4%       6.6 mV, 1.05%
+=====  ======================  ==================  ========================
+
+All three columns are at peak power. At 1.25 times peak each figure is 25% higher, and the shares stay the same. The
+block's figures are estimates (see below).
+
+Test access
+-----------
+
+TAP
+~~~
+
+The block has its own IEEE 1149.1 TAP with a 4-bit instruction register, whose Capture-IR value is ``0001``. IDCODE is
+selected after Test-Logic-Reset. The chip can put it in series with other TAPs or behind its own TAP selection.
+``tdo_en`` is high while ``tdo`` carries data, in Shift-IR and Shift-DR.
+
+=============  ======  ======================================================================================
+instruction    code    data register
+=============  ======  ======================================================================================
+IDCODE         0001    32 bits, ``0x1A5C0C0B``
+BIST_CTRL      0100    1 bit. Update-DR with 1 requests a BIST run, and with 0 clears the request.
+BIST_STATUS    0101    194 bits, the BIST result and the fail log of every SRAM, shifted out LSB first
+BYPASS         1111    1 bit, also selected by every unlisted code
+=============  ======  ======================================================================================
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST runs March C- on all twelve SRAMs at once, at speed on ``pix_clk``, so the pixel clock must run and
+``pix_rst_n`` must be high for the whole run. ``tck`` only carries the request and the result. A tester runs it as
+follows:
+
+#. Load BIST_CTRL and update it with 1. A stripe in progress finishes first, and a stripe offered during the run waits
+   with ``s_axis_tready`` low.
+#. Load BIST_STATUS and capture it until bit 0 (done) reads 1. A run takes 2,560 ``pix_clk`` cycles (about 2.3 us)
+   and a few cycles to start and report.
+#. Read bit 1 (pass), and the log of any failing SRAM.
+#. Load BIST_CTRL and update it with 0, because the next run starts only on a new rise of the request.
+
+The results are held until the next run starts or ``pix_rst_n`` is asserted. Before done, the log fields read 0. The
+same done and pass also show in ``STATUS`` over AHB, and the fail bits in ``BIST_FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - result
+     - BIST_STATUS bits
+     - AHB
+   * - done
+     - 0
+     - ``STATUS.BIST_DONE``
+   * - pass, all twelve SRAMs
+     - 1
+     - ``STATUS.BIST_PASS``
+   * - SRAM ``m``: lowest failing bit of the first failing word
+     - ``2 + 16m`` to ``8 + 16m``
+     -
+   * - SRAM ``m``: first failing address
+     - ``9 + 16m`` to ``16 + 16m``
+     -
+   * - SRAM ``m``: failed
+     - ``17 + 16m``
+     - ``BIST_FAIL`` bit ``m``
+
+SRAMs 0 to 9 are the line buffers ``u_lb0`` to ``u_lb9`` (bits 0 to 127), and 10 and 11 the map SRAMs ``u_map0`` and
+``u_map1`` (bits 0 to 31). The SRAMs have no spare rows or columns, so a failing SRAM is logged by address and bit and
+the part is rejected. In run r08 the BIST simulation on the routed netlist passed on all twelve SRAMs, and with a fault
+planted in one SRAM model it reported that SRAM's address and bit.
+
+Scan
+~~~~
+
+The block has full scan on 16 chains, ordered by placement and stitched after global placement. In run r08 they hold
+16,766 scan flops, 1,047 to 1,049 on each chain (0.19% apart), so a full load takes 1,049 shifts, about 10.5 us at
+100 MHz. A lockup latch (``DLLx1``) sits wherever a chain changes clock domain. There are 12 in run r08, two each on
+chains 5 and 9 and one each on chains 3, 4, 6, 7, 8, 10, 13 and 14. Kept off the chains are the two flops of the pixel
+reset synchronizer and the eleven TAP flops that ``trst_n`` resets.
+
+Every scan flop (``SDFHx1``) passes its inverted output to the next, so ``scan_out`` shows the bit shifted into
+``scan_in`` inverted when the chain length is odd. Lockup latches do not invert.
+
+=======  ===================  ==============================
+length   chains (run r08)     ``scan_out`` against ``scan_in``
+=======  ===================  ==============================
+1,047    0, 4, 7, 8           inverted
+1,048    1, 2, 5, 9 to 15     true
+1,049    3, 6                 inverted
+=======  ===================  ==============================
+
+From run r09 on, every chain ends on a run of ``tck`` flops of the TAP, so ``scan_out`` is launched on ``tck`` in
+every mode. In run r08 nine chains ended on pixel or fabric flops, chain 3 on the source of a synchronizer.
+This moves the chain ends and adds lockup latches, and the lengths, latch counts and parities of run r09 are not yet
+measured. The stitch writes each chain's length, latch count and parity to its chain report.
+
+In run r08 a shift through every chain of the routed netlist passed, and the same netlist with chain 3 cut failed on
+chain 3 alone. The shift simulation holds all three resets inactive. No ATPG patterns have been made for the block,
+and capture has been timed but not simulated.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - view
+     - content
+     - corners and modes
+   * - GDS
+     - the layout with fill. The SRAMs are empty cells, because the kit's SRAM macros have no layout.
+     -
+   * - LEF abstract
+     - outline, signal pins on M4 and M5, VDD and VSS as their M8 and M9 straps, M1 to M7 obstructed over the whole
+       outline
+     -
+   * - Liberty
+     - timing model of the ports
+     - slow and fast, functional mode
+   * - netlist
+     - Verilog, with and without the physical cells (fill, taps)
+     -
+   * - SPEF
+     - parasitics of the routed database
+     - slow and fast
+   * - SDC
+     - one standalone file for each mode, with the port budgets written out as plain delays
+     - ``func``, ``shift``, ``capture``, ``bist``
+
+The file names of the views, the make target that writes them and the table that derives each standalone SDC from the
+block's own constraints are added here with the first hand-off build.
+
+Estimates from the SRAM models
+------------------------------
+
+The kit's SRAM views have a single, typical corner (0.7 V, 25 C), and the slow and fast analyses both use it. The
+constraints derate SRAM cell delays by 10% either way, twice the margin of the standard cells. Every slack at an SRAM
+pin is therefore an estimate.
+
+Power and IR drop rest on the specification's per-SRAM figures. Each 256x128 counts 4.0 mW in the workload, its
+Liberty power of 3.27 mW plus 0.73 mW. Each 256x32 counts its Liberty power, about 3.2 mW at full clock, which is more
+than the specification's 1.5 mW. The activity comes from a simulation without cell delays, so glitch power is left
+out. The power of run r08 (116.8 mW) and its drops (1.47% and 1.35%) are estimates for these reasons.
