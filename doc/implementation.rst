@@ -30,8 +30,13 @@ Scan
 Plain flops are swapped for scan flops at the floorplan, and 16 chains are stitched by place after global placement.
 A lockup latch (``DLLx1``) sits wherever a chain changes clock domain. A synchronizer's first stage is chained straight
 into its second stage, and the pair follows an ordinary flop of its own domain, so that no first stage takes SI from
-another clock or drives ``scan_out``. The stitch writes each chain's length, latch count and parity to
-``build/rmsc/reports/scan_chains.txt``.
+another clock or drives ``scan_out``. Every chain ends on a run of TAP flops clocked by ``tck``, and the last of them
+feeds no register of another clock, so ``scan_out`` carries no crossing in any mode. The stitch writes each chain's
+length, latch count and parity to ``build/rmsc/reports/scan_chains.txt``.
+
+Synthesis leaves out AO221, AO32, OA211, OA222 and OA33. Their pins leave the detailed router no clean M2 access, and
+in run r08 they carried over half of the M2 markers that the router's first pass left. Synthesis maps every constant
+to one tie cell, so placement gives each constant load a tie cell of its own beside it.
 
 Clock trees
 -----------
@@ -53,29 +58,40 @@ builder would put them on a macro tree of their own, and each SRAM then gets a `
 from its collar registers' leaf net or from one of the two nets above it, whichever puts the pin nearest 80 ps ahead
 of the collar. ``build/rmsc/reports/sram_clock.txt`` gives the lead that each SRAM got.
 
+After the tree is built, a register that the builder left on a net above the leaves, beside leaf buffers, gets a leaf
+buffer of its own, because such a net spans much of the die and its far sinks see a slow edge.
+
 Timing closure
 --------------
 
 The flow repairs at the slow corner for setup and at both corners for hold, with the flow's SDC, in which
 ``test_mode`` and ``scan_en`` are free so that shift paths get hold repair. The constraints are read again once the
-tree is built, so that port budgets count from the registers' mean clock arrival. Routed timing is reported for each
+tree is built, so that port budgets count from the registers' mean clock arrival. The flow's SDC sets the pixel and
+AHB ports false against ``tck``: with ``test_mode`` free those ports also reach registers clocked by ``tck`` through
+the muxes, a combination of no mode, which repair could not meet and which kept hold repair off the port registers.
+
+The test modes' port budgets against ``tck`` and each mode's case analysis are not in the flow's SDC, so after the
+tree and again after global routing hold is repaired once in each mode's own SDC, one session a mode
+(``flow/hold_mode.tcl``), on a working copy of the stage's database. Hold repair may use the HB delay cells, which the
+platform bars with the other small cells; they mend about three times as much hold slack a cell as ``BUFx2``. Setup is
+repaired to a margin of 10 ps and hold to 10 ps. Routed timing is reported for each
 mode at each corner from parasitics extracted with the platform's rules, in one session a mode and corner
 (``make final-timing``).
 
 Routing, fill and the timing ECO
 --------------------------------
 
-Global routing leaves part of M2 and M3 free for pin access (adjustments of 0.45 and 0.30, 0.20 above), and repairs
-on its own parasitics. Detailed routing runs on 14 threads, pinned, and saves ``routed.odb`` before fill. In run
-r08 it ran the router's first pass alone (``route_end_iteration`` in ``flow/route.tcl``): the router's first three
-passes each reroute every net, and took 58 to over 100 minutes each at this size. Fill uses
-the LVT and the SLVT fillers, since the placer fills beside each threshold flavour with its own; antenna checks run,
-though ASAP7's technology LEF has no antenna rules.
+Global routing leaves part of M2 and M3 free for pin access (adjustments of 0.50 and 0.40, 0.20 above), so that
+vertical demand goes to M5 rather than M3, and repairs on its own parasitics. Detailed routing runs on 12 threads,
+pinned, in two stages with a database each: the router's first pass (``routed_first.odb``), and the rest of the router
+started from it (``routed.odb``). Finding wires in place, the router runs its first three passes incrementally and then
+repairs the markers. Fill uses the LVT and the SLVT fillers, since the placer fills beside each threshold flavour with
+its own; antenna checks run, though ASAP7's technology LEF has no antenna rules.
 
 The timing ECO (``make eco``) is a scripted stage on the routed and filled database. Parasitics are extracted in a
-session of their own, since extraction drops the router's patches from the database in memory. The ECO then removes
-the fill, repairs setup and then hold on those parasitics at both corners (no pin swaps, no buffer removal), legalizes
-the new and resized cells with every other cell locked, deletes the wires of each net whose pins changed, routes them
-again and fills. It runs on the flow's SDC with one addition: the pixel ports into ``tck``-clocked registers and back
-are false paths, a combination that only the flow's free ``test_mode`` makes. ``SIGNOFF_STAGE=eco`` makes the final
-views, the timing reports and sign-off take the ECO's database in place of the routed one.
+session of their own, since extraction drops the router's patches from the database in memory. One session repairs
+setup and hold with the flow's SDC and then one session for each mode repairs hold with that mode's SDC, all at both
+corners on those parasitics (no pin swaps, no buffer removal). Each legalizes its new and resized cells with every
+other cell locked and deletes the wires of each net whose pins changed. A last session routes those nets again and
+fills. ``SIGNOFF_STAGE=eco`` makes the final views, the timing reports and sign-off take the ECO's database in place
+of the routed one.

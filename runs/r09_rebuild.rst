@@ -1,0 +1,89 @@
+Run r09: one rebuild with the fixes from run r08's diagnosis
+============================================================
+
+Run r08 ended in SIGNOFF FAIL with routing, DRC, LVS, slack, electrical, clocks, power and IR failing. Before r09 we
+read r08's databases and reports for the cause of each class, put every fix we could justify into the scripts, and
+rebuilt from synthesis, since the first fix changes the synthesized netlist. The RTL is unchanged (a87fefd).
+
+Diagnosis on run r08
+--------------------
+
+Routing markers by cell. The router's first pass left 23,008 markers in its report. We mapped each M2 end-of-line,
+short and spacing marker to the standard cell under it (12,500 of them fall inside a cell row) and counted them
+against the number of cells of each master:
+
+============  =======  =====  ==============
+master        markers  cells  markers a cell
+============  =======  =====  ==============
+AO221x1       5,633    2,700  2.09
+OA33x2        43       31     1.39
+OA222x2       314      389    0.81
+AO32x1        190      311    0.61
+OA211x2       797      2,170  0.37
+OA22x2        418      1,389  0.30
+SDFHx1        2,010    16,766 0.12
+AO21x1        850      5,742  0.15
+XNOR2x2       178      11,922 0.01
+============  =======  =====  ==============
+
+Most markers sit two to four sites inside a cell, not at its edges, so they come from reaching the pins of a few
+masters rather than from cells abutting. AO221x1 alone carried 45% of them. Synthesis now leaves out AO221, AO32,
+OA211, OA222 and OA33 (``dont_use`` in ``flow/config.tcl``), and ABC maps the same logic onto other cells. The power
+grid is the platform's below M6 (M5 straps every 5.4 um, the platform's pitch), so it was left as it is; the cut
+spacing markers on V3 and V4 (406) are left to the router's repair passes.
+
+Global routing demand. r08's global route used M2 to 39%, M3 to 32% and M5 to 8%. The adjustment on M2 rises from
+0.45 to 0.50 and on M3 from 0.30 to 0.40 (``flow/route_layers.tcl``), so that vertical demand moves from M3 to M5.
+
+Setup repair on paths of no mode. At the end of global routing the flow's SDC reported -344.2 ps and 390 failing
+endpoints, all from pixel and AHB input ports into registers clocked by ``tck`` through the clock muxes::
+
+    Startpoint: m_axis_tready (input port clocked by pix_clk)
+    Endpoint: out_valid$_DFF_P_ (rising edge-triggered flip-flop clocked by tck)
+                            -344.2   slack (VIOLATED)
+
+These paths exist in no mode: in the functional and BIST modes the test arm of the muxes is cut, and in shift and
+capture every port is timed against ``tck`` by those modes' own budgets. Repair spent the clock tree and global
+routing stages on them (429 endpoints at -461 ps after the tree), and hold repair left the same port registers alone,
+because any delay there broke their setup. The flow's SDC now sets them false with this reason
+(``constraints/rmsc.sdc``, mode ``flow``).
+
+Hold in the test modes. The flow's SDC holds the functional port budgets, so hold repair never saw the test modes'
+budgets against ``tck``. After the flow's repair, the tree and global routing stages now repair hold once more in
+each mode's own SDC, at both corners, one session a mode (``flow/hold_mode.tcl``); the ECO stage does the same on
+extracted parasitics.
+
+Hold buffers. The tree stage inserted 11,292 hold buffers (8,348 endpoints) of BUFx2, since the platform's
+``dont_use`` bars the HB delay cells with the other small cells. A trial on r08's clock tree, repairing hold in the
+flow's SDC with and without the HB cells for the same time, mended 30 ps of total negative hold slack a buffer with
+them (497 buffers, -42.75 ns to -27.63 ns) and 11 ps a buffer without (465 buffers, to -37.73 ns). Hold repair now
+frees HB1xp67 to HB4xp67.
+
+Slew at the FIR tap registers. The 89 to 113 pins over the slew limit all sit on one net, ``_081442_``: a single
+TIELOx1 drove 90 constant inputs (the low bits of FIR tap registers in two resampler columns, nine buffers and one
+output mux input) across 76 fF of wire, because synthesis maps every constant to one tie cell. Placement now gives
+each constant load a tie cell of its own beside it (``repair_tie_fanout``); on r08's stitched database that made 90
+TIELO and 14 TIEHI cells.
+
+Clock slew. The three clock pins over 60 ps at the typical corner are on ``clknet_5_20_0_pix_clock_regs``, a level-5
+net of the pixel tree that drives four leaf buffers and, directly, the port registers ``cfg_inv_g[4]`` and
+``done_pulse``. The tree stage now gives any register on a net that also drives leaf buffers a leaf buffer of its
+own.
+
+Chain ends. Every chain now ends on a run of TAP flops clocked by ``tck`` that feed no register of another clock, so
+``scan_out`` carries no crossing in any mode and the configuration no longer needs its ``scan_out`` entry. On r08's
+placement the stitch gave chains of 1,047 to 1,049 flops (0.19% apart) with one or two lockup latches each, and
+``make check-scan`` passed.
+
+Flow time. Where r08's stages spent their time:
+
+- Global placement (19 minutes): its two timing-driven iterations each run the resizer's buffering over all 85,000
+  driver pins (about 40 s per 8,400 pins).
+- Clock tree (65 minutes) and global routing (41 minutes): repair on the paths of no mode above, and 11,292 hold
+  buffers.
+- Detailed routing (68 minutes for the first pass, 40 GB): the markers above; each of the router's first three passes
+  reroutes every net.
+
+Detailed routing now runs in two stages, each ending with a database: the first pass (``flow/route_first.tcl``), and
+the rest of the router from that database (``flow/route.tcl``), whose first three passes then route only nets
+without wires, as the router does when it finds routing in place.
