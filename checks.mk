@@ -29,18 +29,37 @@ check-utilization-bad: $(BUILD_DIR)/placed.odb
 	fi
 	@grep "^FAIL utilization" $(CHECK_DIR)/utilization_bad.log || { tail -5 $(CHECK_DIR)/utilization_bad.log; exit 1; }
 
-# A design made four cycles slower must fail the latency check. check_latency.sh builds into build/latency beside its
-# own scripts, so it runs here from a tree of links, which keeps the real run's logs.
-LATENCY_BAD := $(CURDIR)/$(CHECK_DIR)/latency_bad
+# Bad inputs of the latency check, each of which must fail with its own line: the disparity alone three steps late
+# (figure over the limit), one step late (each block's first pair filtered with the block before's disparity), nine
+# steps late (blocks never used), four steps late with the tap stage moved to match (figure over the limit), the tap
+# stage alone one step late (each block's last pair filtered with the next block's disparity), and the design on the
+# flat case, where no block's disparity differs from the one before. Each builds into a folder of its own.
+LATENCY_BAD ?= $(CURDIR)/$(CHECK_DIR)/latency_bad
+LATE_DISPARITY := tests/cases/latency_late_disparity/make_design.sh
+EARLY_DISPARITY := tests/cases/latency_early_disparity/make_design.sh
+
+# $(1) name, $(2) command that prints the RTL list (none for the design), $(3) cases (none for the default ones),
+# $(4) the line that the check must print
+define latency_bad_case
+	@files=$$($(2)) || exit 1; \
+	if env DESIGN_FILES="$$files" LATENCY_CASES="$(3)" LATENCY_BUILD=$(LATENCY_BAD)/$(1)/build \
+	    bash scripts/check_latency.sh > $(LATENCY_BAD)/$(1).log 2>&1; then \
+	  cat $(LATENCY_BAD)/$(1).log; echo "check_latency passed $(1)"; exit 1; \
+	fi; \
+	echo "$(1):"; \
+	grep -E "$(4)" $(LATENCY_BAD)/$(1).log || { tail -20 $(LATENCY_BAD)/$(1).log; echo "$(1) failed for another reason"; exit 1; }; \
+	grep "^FIGURE" $(LATENCY_BAD)/$(1).log || true
+endef
+
 latency-bad:
 	@rm -rf $(LATENCY_BAD)
-	@mkdir -p $(LATENCY_BAD)/tree/build
-	@for item in scripts tb tests rtl design.json; do ln -s $(CURDIR)/$$item $(LATENCY_BAD)/tree/$$item; done
-	@files=$$(bash tests/cases/latency_damage/make_design.sh $(LATENCY_BAD)/rtl) || exit 1; \
-	if env DESIGN_FILES="$$files" bash $(LATENCY_BAD)/tree/scripts/check_latency.sh > $(LATENCY_BAD)/check.log 2>&1; then \
-	  cat $(LATENCY_BAD)/check.log; echo "check_latency passed a design four cycles slower"; exit 1; \
-	fi
-	@grep "LATENCY FAIL\|^latency:" $(LATENCY_BAD)/check.log
+	@mkdir -p $(LATENCY_BAD)
+	$(call latency_bad_case,late_disparity_3,bash $(LATE_DISPARITY) $(LATENCY_BAD)/late_disparity_3/rtl 3,,^latency: [0-9]+ cycles)
+	$(call latency_bad_case,late_disparity_1,bash $(LATE_DISPARITY) $(LATENCY_BAD)/late_disparity_1/rtl 1,,first pairs filtered before their disparity arrived)
+	$(call latency_bad_case,late_disparity_9,bash $(LATE_DISPARITY) $(LATENCY_BAD)/late_disparity_9/rtl 9,,LATENCY FAIL: not every block was measured)
+	$(call latency_bad_case,late_taps_4,bash tests/cases/latency_damage/make_design.sh $(LATENCY_BAD)/late_taps_4/rtl,,^latency: [0-9]+ cycles)
+	$(call latency_bad_case,late_taps_1,bash $(EARLY_DISPARITY) $(LATENCY_BAD)/late_taps_1/rtl,,pairs were filtered with another block's disparity)
+	$(call latency_bad_case,flat,true,flat,no block has a disparity unlike the one before)
 
 # Insertion delay and skew of each clock, one session a corner
 CLOCK_DB ?= $(BUILD_DIR)/cts.odb

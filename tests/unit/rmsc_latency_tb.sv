@@ -1,5 +1,6 @@
 `timescale 1ns/1ps
-// Disparity latency of the whole block, from a block's last pair entering the estimator to its first use
+// Disparity latency of the whole block, from a block's last pair entering the estimator to the first pair that the
+// resampler filters with that block's disparity
 module rmsc_latency_tb;
 
   // Clocks, with tck idle
@@ -88,8 +89,10 @@ module rmsc_latency_tb;
   // Case files
   logic [31:0] config_words [9];
   localparam int MAX_BEATS = 32768;
+  localparam int MAX_MAP = 4096;
 
   logic [23:0] beats [MAX_BEATS];
+  logic [31:0] map_words [MAX_MAP];
   int          width;
   int          height;
   int          beat_count;
@@ -112,11 +115,12 @@ module rmsc_latency_tb;
     height = int'(config_words[1]);
     beat_count = width / 2 * height;
     block_count = width / 16 * height;
-    if (beat_count > MAX_BEATS) begin
+    if (beat_count > MAX_BEATS || (width / 16) * ((height + 3) / 4) > MAX_MAP) begin
       $display("LATENCY FAIL: case %s is larger than the bench", case_dir);
       $finish;
     end
     $readmemh({case_dir, "/in.hex"}, beats);
+    $readmemh({case_dir, "/disp.hex"}, map_words);
   end
 
   // Inputs change and outputs are read on falling edges, away from the rising edge that the clock muxes delay
@@ -183,29 +187,113 @@ module rmsc_latency_tb;
     end
   end
 
-  // Latency of each block, in pixel clock cycles
+  // Latency of each block, in pixel clock cycles. We know a block at the resampler only by its disparity, which the
+  // reference model's map gives (dh in bits 7:0, dv in 15:8). The taps that filter the pair at the tap stage were
+  // decoded from the decode inputs at the last step, so those inputs are held for each row group and compared with
+  // the block's map word. A block whose disparity equals the block before's cannot show a late arrival, and neither
+  // can a stripe's first block, so a case needs some blocks that differ.
+  typedef struct packed {
+    longint      done;
+    int          column;
+    int          row;
+    logic [15:0] expected;
+    logic        unlike;
+  } block_t;
+
+  block_t      waiting [$];
+  block_t      current;
+  logic        current_valid = 1'b0;
+  logic        current_used = 1'b0;
+  int          current_pair = 0;
+  logic [15:0] previous_expected;
+  logic        previous_valid = 1'b0;
+  logic [15:0] decoded [4];
+
   longint cycle = 0;
-  longint done_cycle [$];
   int     worst = -1;
+  int     best = -1;
+  int     worst_column = 0;
+  int     worst_row = 0;
   int     measured = 0;
+  int     measured_unlike = 0;
+  int     never_used = 0;
   int     unmatched = 0;
+  int     late_blocks = 0;
+  int     stray_pairs = 0;
+
+  function automatic logic decoded_is(input logic [15:0] expected);
+    return decoded[0] == expected && decoded[1] == expected && decoded[2] == expected && decoded[3] == expected;
+  endfunction
 
   always @(negedge pix_clk) begin
     cycle = cycle + 1;
-    if (dut.u_resampler.disp_used) begin
-      if (done_cycle.size() == 0) begin
-        unmatched++;
+
+    // Last pair of a block at the estimator's input
+    if (dut.u_disparity.step && dut.u_disparity.col_valid && dut.u_disparity.col_c[2:0] == 3'd7) begin
+      block_t entered;
+      entered.done = cycle;
+      entered.column = int'(dut.u_disparity.col_c[10:3]);
+      entered.row = int'(dut.u_disparity.col_y);
+      entered.expected = map_words[(entered.row / 4) * (width / 16) + entered.column][15:0];
+      entered.unlike = previous_valid && entered.expected != previous_expected;
+      previous_expected = entered.expected;
+      previous_valid = 1'b1;
+      waiting.push_back(entered);
+    end
+
+    // Pair at the tap stage, filtered in this cycle with the taps decoded at the last step
+    if (dut.u_resampler.step && dut.u_resampler.flags[dut.u_resampler.TAP_STAGE][dut.u_resampler.F_VALID]) begin
+      if (dut.u_resampler.flags[dut.u_resampler.TAP_STAGE][dut.u_resampler.F_BLOCK_FIRST]) begin
+        if (current_valid && !current_used) begin
+          never_used++;
+          if (never_used <= 10) begin
+            $display("block %0d of row %0d: its disparity %04h was never decoded for its own pairs", current.column,
+                     current.row, current.expected);
+          end
+        end
+        if (waiting.size() == 0) begin
+          unmatched++;
+          current_valid = 1'b0;
+        end else begin
+          current = waiting.pop_front();
+          current_valid = 1'b1;
+          current_used = 1'b0;
+          current_pair = 0;
+        end
       end else begin
+        current_pair++;
+      end
+      if (current_valid && !decoded_is(current.expected)) begin
+        stray_pairs++;
+      end
+      if (current_valid && !current_used && decoded_is(current.expected)) begin
         int latency;
-        latency = int'(cycle - done_cycle.pop_front());
+        latency = int'(cycle - current.done);
+        current_used = 1'b1;
+        measured++;
+        if (current.unlike) begin
+          measured_unlike++;
+        end
+        if (current_pair > 0) begin
+          late_blocks++;
+        end
+        if (best < 0 || latency < best) begin
+          best = latency;
+        end
         if (latency > worst) begin
           worst = latency;
+          worst_column = current.column;
+          worst_row = current.row;
         end
-        measured++;
       end
     end
-    if (dut.u_disparity.disp_block_done) begin
-      done_cycle.push_back(cycle);
+
+    // Decode inputs, loaded into the tap registers at the end of a step
+    if (dut.u_resampler.step) begin
+      decoded[0] = {dut.u_resampler.g_decode[0].u_decode.disp_dv, dut.u_resampler.g_decode[0].u_decode.disp_dh};
+      decoded[1] = {dut.u_resampler.g_decode[1].u_decode.disp_dv, dut.u_resampler.g_decode[1].u_decode.disp_dh};
+      decoded[2] = {dut.u_resampler.g_decode[2].u_decode.disp_dv, dut.u_resampler.g_decode[2].u_decode.disp_dh};
+      decoded[3] = {dut.u_resampler.g_decode[3].u_decode.disp_dv, dut.u_resampler.g_decode[3].u_decode.disp_dh};
     end
   end
 
@@ -229,14 +317,31 @@ module rmsc_latency_tb;
         $display("LATENCY FAIL: watchdog, %0d of %0d output beats", beats_out, beat_count);
       end
     join_any
-    $display("blocks %0d of %0d measured, %0d unmatched, %0d pending", measured, block_count, unmatched,
-             done_cycle.size());
-    if (!timed_out && measured == block_count && unmatched == 0 && done_cycle.size() == 0 && worst >= 0) begin
+    if (current_valid && !current_used) begin
+      never_used++;
+    end
+    $display("blocks %0d of %0d measured, %0d never used, %0d unmatched, %0d pending", measured, block_count,
+             never_used, unmatched, waiting.size());
+    $display("measured blocks with a disparity unlike the block before %0d", measured_unlike);
+    $display("late blocks %0d, pairs filtered with another block's disparity %0d", late_blocks, stray_pairs);
+    if (!timed_out && measured == block_count && never_used == 0 && unmatched == 0 && waiting.size() == 0
+        && worst >= 0) begin
+      $display("worst block %0d of row %0d, latency %0d to %0d cycles", worst_column, worst_row, best, worst);
       $display("FIGURE disparity_latency_cycles %0d", worst);
-      if (worst <= limit) begin
-        $display("LATENCY PASS");
-      end else begin
+      if (measured_unlike == 0) begin
+        $display("LATENCY FAIL: no block has a disparity unlike the one before, so no late arrival can be seen");
+      end
+      if (late_blocks > 0) begin
+        $display("LATENCY FAIL: %0d blocks had their first pairs filtered before their disparity arrived",
+                 late_blocks);
+      end else if (stray_pairs > 0) begin
+        $display("LATENCY FAIL: %0d pairs were filtered with another block's disparity", stray_pairs);
+      end
+      if (worst > limit) begin
         $display("LATENCY FAIL: %0d cycles, limit %0d", worst, limit);
+      end
+      if (measured_unlike > 0 && late_blocks == 0 && stray_pairs == 0 && worst <= limit) begin
+        $display("LATENCY PASS");
       end
     end else begin
       $display("LATENCY FAIL: not every block was measured");
