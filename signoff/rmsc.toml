@@ -58,19 +58,6 @@ to_ns = "output_end_ns"
 # sign-off takes only a power above zero here (run r08 stopped on an entry of 0.0).
 macro_mw.fakeram_256x128 = 0.73
 
-# Scan outputs in the functional and BIST modes
-# Each scan_out is the last flop of its chain. The SDC times the port against tck in every mode, so a chain that
-# ends on a pixel or fabric flop reads as a crossing into tck. The port is read only in shift, when every register
-# runs on tck; in the other modes its value is not used. The names are the chain ends of the stitch in this
-# database (build/rmsc/reports/scan_chains.txt, chains 0 to 4, 9, 11, 12 and 15). It stands first, so that it, and
-# not the configuration toggles' entry below, takes u_regs.config_toggle[6] at the end of chain 3.
-[[crossing]]
-scheme = "other"
-from = ["ahb_hresp", "cfg_inv_r[7]", "u_disparity.g_lane_h[2].u_lane.sum[15]", "u_disparity.g_row[0].u_row.right_held[11]", "u_disparity.u_axis_h.centre[7]", "u_interp.u_scale_x.blended[10]", "u_regs.config_toggle[6]", "u_resampler.g_column[0].g_fir[5].u_fir.sum[13]", "u_resampler.g_column[0].g_fir[5].u_fir.sum[19]"]
-to = ["scan_out"]
-modes = ["func", "bist"]
-reason = "scan_out is read only in scan shift, when every register runs on tck; in the functional and BIST modes its value is not used"
-
 # Reset synchronizer
 [[crossing]]
 scheme = "reset"
@@ -80,10 +67,14 @@ modes = ["func", "bist"]
 reason = "pix_rst_n asserts asynchronously and is released through the two-flop reset synchronizer. In shift and capture it is a test input on tck that bypasses the synchronizer."
 
 # JTAG reset
+# No listed scheme describes TRST. The reset scheme expects the raw reset to reach only a synchronizer chain, and TRST
+# has none, because a Shift-IR must work from the first tck after release. The destinations are listed, so that TRST
+# reaching any other flop shows up as an unlisted crossing.
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "IEEE 1149.1 TRST resets the TAP controller, instruction register, BIST start request and TDO flops asynchronously, and its release is timed as recovery and removal against tck"
+to = ["u_tap.state", "u_tap.instruction", "bist_start_req", "tdo", "tdo_en"]
+reason = "IEEE 1149.1 TRST, an asynchronous reset of tck flops with no synchronizer. It drives only the asynchronous set or reset pins of eleven flops that are kept off the scan chains: the TAP state (4) and instruction (4) registers and the BIST start request on the rising edge of tck, and tdo and tdo_en on the falling edge. Assertion needs no clock and forces Test-Logic-Reset, IDCODE, no start request and tdo disabled, so it is safe at any time, with tck running or stopped. Release is driven by the tester in step with tck, and the SDC gives trst_n the test port's input delay against tck, so recovery and removal at all eleven pins are timed against tck in every mode and at every corner. The resets run of the bench asserts trst_n during a data scan in mid-stripe and loads an instruction from the first tck after release."
 
 # Configuration toggles and ENABLE into pix_clk
 [[crossing]]
