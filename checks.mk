@@ -74,3 +74,8 @@ clock-report: $(CLOCK_DB) | $(LIB_DIR)/.unpacked
 	  grep "^clock " $$log >> $(CHECK_DIR)/clock_report.txt || { echo "clock report: no line at $$corner"; exit 1; }; \
 	done
 	@cat $(CHECK_DIR)/clock_report.txt
+
+# The testbench's own checks on their bad inputs (tests/cases/bench_damage), outside CI for its length
+.PHONY: bench-bad
+bench-bad:
+	bash tests/cases/bench_damage/check.sh

@@ -146,7 +146,9 @@ review of the revised plan (phase images and colour scaling). Bench runs are tho
      - ``pix_rst_n`` clears the results while the synchronized done is still 1, which can read as a pass.
      - moderate
      - Results and pass clear together, so a racing read sees pass 0, never a false pass.
-     - Listed for a directed test; not yet run.
+     - ``+test=bist_fault``, phase "pix_rst_n racing the BIST result reads", in each of the three fault runs: after
+       each of four failing runs, ``pix_rst_n`` falls 1.3 to 19.2 ns before a ``BIST_STATUS`` capture while
+       ``STATUS`` and ``BIST_FAIL`` are read in every ``fab_clk`` cycle, and no read may show a pass.
    * - A10
      - Illegal ``WIDTH`` or ``HEIGHT`` values made the promised beat count impossible.
      - minor
