@@ -266,6 +266,7 @@ include model/model.mk
 include scan.mk
 include power.mk
 include checks.mk
+include handoff.mk
 
 .PHONY: latency four-state four-state-bad function early ci
 latency:
