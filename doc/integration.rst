@@ -362,11 +362,34 @@ Hand-off views
      - parasitics of the routed database
      - slow and fast
    * - SDC
-     - one standalone file for each mode, with the port budgets written out as plain delays
-     - ``func``, ``shift``, ``capture``, ``bist``
+     - one standalone file for each mode and corner, with the port budgets written out as plain delays
+     - ``func``, ``shift``, ``capture``, ``bist``; slow and fast
 
-The file names of the views, the make target that writes them and the table that derives each standalone SDC from the
-block's own constraints are added here with the first hand-off build.
+``make handoff`` writes the views from the routed database into ``build/handoff/`` and reads each one back:
+``rmsc.gds``, ``rmsc.lef``, ``rmsc_slow.lib`` and ``rmsc_fast.lib``, ``rmsc.v`` (no physical cells) and
+``rmsc_physical.v`` (every cell, with supply connections), ``rmsc_slow.spef`` and ``rmsc_fast.spef``, and
+``rmsc_<mode>_<corner>.sdc``. The kit's extraction rules hold one RC corner, so both SPEF files are the same
+extraction. Each timing model is written in a session of its own corner, from an SDC without ``set_driving_cell``, so
+that the fast model does not carry the slow corner's clock-to-output and the clock port's driver is not counted into
+every arc.
+
+The block's own SDC counts every port budget from the mean clock arrival at the port registers, through a procedure
+of the sign-off tool that picks a reference register near the mean. The standalone SDC cannot call it, so each delay
+is written out as the budget plus that register's clock arrival with parasitics, late for ``-max`` and early for
+``-min``: input delays add the arrival and output delays subtract it. The arrival differs by corner, hence one file a
+corner. For example, in the functional mode at the slow corner the ``pix_clk`` reference arrives at 433.2 ps early and
+496.2 ps late, so the ``s_axis_*`` input delay is 400 + 496.2 = 896.2 ps (max) and 0 + 433.2 ps (min), and the Bayer
+output delay is 578 - 433.2 = 144.8 ps (max). Two bounds that ignore clock latency in the block's SDC are rewritten
+the same way in the functional and BIST files: clocks to ``scan_out`` at 10000 - 498.3 = 9501.7 ps, and ``pix_rst_n``
+to the output ports at 888.88 - 496.2 = 392.7 ps. ``build/handoff/sdc_derivation.txt`` lists every substituted value
+with its reference register. The numbers hold for the database they were written from, so the files are rebuilt with
+every new database.
+
+The read-back places a wrapper that instantiates the block from its LEF and Liberty in OpenROAD, routes its ports and
+times it, and times the netlist and SPEF against each standalone SDC, whose slacks must equal the block's own within
+rounding. Each read-back fails on a damaged view (``make handoff-check-bad``). The timing model covers the functional
+mode only, has no power data and no derate inside, and gives each output one delay table from its longest path, so
+hold at ``ahb_hrdata`` reads 98 to 304 ps optimistic there; nine ``ahb_hrdata`` bits that are tied low have no arc.
 
 Estimates from the SRAM models
 ------------------------------
