@@ -377,7 +377,7 @@ The block's own SDC counts every port budget from the mean clock arrival at the 
 of the sign-off tool that picks a reference register near the mean. The standalone SDC cannot call it, so each delay
 is written out as the budget plus that register's clock arrival with parasitics, late for ``-max`` and early for
 ``-min``: input delays add the arrival and output delays subtract it. The arrival differs by corner, hence one file a
-corner. For example, in the functional mode at the slow corner the ``pix_clk`` reference arrives at 433.2 ps early and
+corner. For example, on run r08's database in the functional mode at the slow corner the ``pix_clk`` reference arrives at 433.2 ps early and
 496.2 ps late, so the ``s_axis_*`` input delay is 400 + 496.2 = 896.2 ps (max) and 0 + 433.2 ps (min), and the Bayer
 output delay is 578 - 433.2 = 144.8 ps (max). Two bounds that ignore clock latency in the block's SDC are rewritten
 the same way in the functional and BIST files: clocks to ``scan_out`` at 10000 - 498.3 = 9501.7 ps, and ``pix_rst_n``
