@@ -87,3 +87,38 @@ Flow time. Where r08's stages spent their time:
 Detailed routing now runs in two stages, each ending with a database: the first pass (``flow/route_first.tcl``), and
 the rest of the router from that database (``flow/route.tcl``), whose first three passes then route only nets
 without wires, as the router does when it finds routing in place.
+
+Results up to global routing
+----------------------------
+
+The stages ran at commit 224b054 with the later fixes to placement (tie cells, e5e88d8 and its follow-up) and to the
+tree (the leaf buffer for registers above the leaves); ``make`` took each stage's inputs by content. Synthesis gave
+89,606 cells (12.1% SLVT), against 87,856 in r08, since the cells left out are mapped onto two or more others.
+Placement reached 54% utilization (29,592 um2 of cells, taps and macros).
+
+The scan stitch gave 16 chains of 1,047 to 1,049 flops (0.19% apart) with 22 lockup latches, every chain ending on a
+TAP data-shift flop, and ``make check-scan`` passed.
+
+The tree stage met setup to its margin in two minutes of repair (257 endpoints, -134.0 ps to +10.6 ps), where r08
+had stopped at -350 ps. Hold repair found 8,755 endpoints and inserted 2,909 hold cells in 16 minutes, against
+r08's 11,292 BUFx2::
+
+    [INFO RSZ-0046] Found 8755 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 2909 hold buffers.
+    cts: worst setup slack 4.6 ps, worst hold slack 5.6 ps
+
+Hold repair in each mode's own SDC then mended what the flow's SDC does not show:
+
+=======  ================  ===============  ==============
+mode     setup (ps)        hold before      hold after
+=======  ================  ===============  ==============
+func     4.6               3.5              10.0
+bist     4.6               10.0             10.0
+shift    414.4             -9.4             10.1
+capture  360.9             -40.6            10.0
+=======  ================  ===============  ==============
+
+Global routing had no overflow (M2 41%, M3 37%, M4 23%, M5 9%, M6 15%, M7 0.4% of resources; 893 mm of wire). Its
+repair met setup after five minutes (306 endpoints from -80.5 ps) and inserted 360 hold cells::
+
+    global route: worst setup slack 8.4 ps, TNS 0.0 ps, worst hold slack 6.8 ps
