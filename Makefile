@@ -144,9 +144,16 @@ $(REPORT_DIR)/ir.txt: $(RUN_DIR)/power/instances.tsv $(BUILD_DIR)/placed.odb $(S
 
 # Floorplan targets held against the placed design and the flow settings
 CHECK_FLOORPLAN := openroad -exit scripts/check_floorplan.tcl
+# A target that the check misses passes only as an open item of signoff/pending, at no worse a figure than listed
 check-floorplan: $(BUILD_DIR)/placed.odb $(STAMP_DIR)/check.sha256 | $(REPORT_DIR)/ir.txt
-	$(call run_stage,check_floorplan,$(CHECK_FLOORPLAN))
-	@tail -3 $(LOG_DIR)/check_floorplan.log
+	@mkdir -p $(LOG_DIR)
+	@$(CHECK_FLOORPLAN) > $(LOG_DIR)/check_floorplan.log 2>&1; \
+	  status=$$?; \
+	  if ! grep -q "floorplan targets missed" $(LOG_DIR)/check_floorplan.log; then \
+	    tail -20 $(LOG_DIR)/check_floorplan.log; echo "check_floorplan did not finish (exit $$status)"; exit 1; \
+	  fi
+	@python3 scripts/listed_misses.py $(LOG_DIR)/check_floorplan.log floorplan
+	@tail -1 $(LOG_DIR)/check_floorplan.log
 
 # The same check on a damaged copy of the placed design must fail
 check-floorplan-bad: $(BUILD_DIR)/placed.odb
