@@ -98,12 +98,7 @@ if {$test_clocks} {
   } else {
     set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks {pix_clk fab_clk}]
   }
-  # scan_out is read only in shift, on tck
-  if {$mode eq "flow"} {
-    set_false_path -setup -from [get_clocks {pix_clk fab_clk}] -to [get_ports {scan_out[*]}]
-  } else {
-    set_max_delay 10000 -ignore_clock_latency -from [get_clocks {pix_clk fab_clk}] -to [get_ports {scan_out[*]}]
-  }
+  # scan_out needs no exception: every chain ends on a test clock flop
 
   # Clock crossings
   # Every crossing goes through a synchronizer or is held data qualified by one, so each direction is bounded by
