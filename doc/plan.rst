@@ -311,6 +311,200 @@ one stripe and row ``y`` of the stripe lives in buffer ``y mod 10``. Configurati
 pixel domain only between stripes, and a stripe always runs with the values it started with. BIST is granted only while
 idle, and a pending BIST request is granted before a waiting stripe.
 
+Floorplan
+---------
+
+The block is a 2:1 rectangle of 336.6 x 168.3 um (56,650 um2), long side east-west, fixed at RTL freeze. The ten line
+buffers stand in one row along the north edge, the two map SRAMs are stacked at the east end of that row, and the logic
+fills the core below and between them. Pins sit on the edge of their interface, so pixels enter in the west and leave in
+the east. The figures below come from run r09 (commit 224b054) unless a line names another run.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline was sized so that cells, taps and macros fill 54% of the core at placement. The core is inset by 2.16 um on
+every side (eight rows), and the floorplan trims it to whole rows and sites. Run r06, on the frozen RTL, placed 29,349
+um2 of cells, taps and macros, scan stitching and repair included, and reached 54.5% in the first outline of 334.8 x
+167.4 um. Holding that area to 54% needs a core of 29,349 / 0.54 = 54,350 um2. A 2:1 outline of width ``W`` has a core
+of about (``W`` - 4.32) x (``W`` / 2 - 4.32), which reaches that area at ``W`` = 336.2 um. The outline was set at 336.6
+um, and run r07 placed the same design at 53.9%.
+
+Run r09 synthesizes without five AO and OA masters (RMSC physical implementation, section Scan), which gives 89,606
+cells against 87,856 in runs r07 and r08, and 243 um2 more at placement:
+
+================================  ======  ==========
+placed in run r09                 count   area (um2)
+================================  ======  ==========
+``fakeram_256x128``, 16.72 x 84   10      14,044.8
+``fakeram7_256x32``, 8.36 x 42    2       702.2
+standard cells                    89,472  14,568.0
+tap and end cap cells             9,492   276.8
+total                                     29,591.8
+core, 332.26 x 163.89 um                  54,454.4
+utilization                               54.3%
+================================  ======  ==========
+
+The die area stays inside the specification's frozen range (56,600 to 56,700 um2), but the utilization is 0.3 point over
+54%. Our floorplan check (``make check-floorplan``) misses that item alone on r09's placed database and its 67 other
+items pass. The miss stands as an open item in the pending list (``floorplan_utilization``), and the outline stays as
+frozen.
+
+The rows that remain after the macros and their halos cover 35,615 um2. The logic fills 41.7% of them (r09), against the
+placer's target density of 0.60. The rows below the SRAM row (25,778 um2) hold 11,285 um2 of cells, and those between
+the macros (9,837 um2) hold 3,560 um2.
+
+SRAM row
+~~~~~~~~
+
+Each line buffer has its 267 signal pins on M4 along one 84 um edge: 128 read data, 128 write data, eight address bits,
+two enables and the clock. M1 to M4 are blocked over the whole macro. The row is built in five pairs whose pin edges
+face a shared channel, so that a pair's pins and the cells that drive them meet in one place. The left macro of each
+pair is mirrored (``MY``) and the right one is not (``R0``). The map SRAMs are stacked at the east end, both ``R0``,
+with their 75 signal pins facing west across a channel of their own.
+
+=========================================  ==========================================
+size                                       value
+=========================================  ==========================================
+line buffer, width x height                16.72 x 84.00 um
+map SRAM, width x height                   8.36 x 42.00 um
+channel inside each pair                   12.00 um
+channel between ``u_lb9`` and the maps     12.00 um
+gap west of each pair                      16.94 um
+halo around every macro                    2.00 um
+south edge of the row                      81.84 um from the die's south edge
+north edge of the row                      165.84 um, 0.21 um below the core's edge
+=========================================  ==========================================
+
+The gap is what the core width leaves once the five pairs and the maps are placed, spread evenly west of each pair:
+(332.26 - 5 x (2 x 16.72 + 12) - 12 - 8.36) / 5 = 16.94 um. The plan allowed channels of 10 to 15 um. At 12 um a channel
+keeps 8 um of rows between the two halos for the cells at the pins. Its vertical tracks (333 on M3, 250 on M5 and 187 on
+M7) outnumber the 534 signal pins of a pair, and M5 to M7 also pass over the macros. Run r09 placed the macros at these
+lower-left corners:
+
+==========  ===========  ======  ======  =========
+macro       orientation  x (um)  y (um)  pins face
+==========  ===========  ======  ======  =========
+``u_lb0``   MY           19.10   81.84   east
+``u_lb1``   R0           47.82   81.84   west
+``u_lb2``   MY           81.48   81.84   east
+``u_lb3``   R0           110.20  81.84   west
+``u_lb4``   MY           143.86  81.84   east
+``u_lb5``   R0           172.58  81.84   west
+``u_lb6``   MY           206.24  81.84   east
+``u_lb7``   R0           234.96  81.84   west
+``u_lb8``   MY           268.62  81.84   east
+``u_lb9``   R0           297.34  81.84   west
+``u_map1``  R0           326.06  81.84   west
+``u_map0``  R0           326.06  123.84  west
+==========  ===========  ======  ======  =========
+
+Placement has no regions or fences, so the timing-driven placer decides where each unit goes. Synthesis flattens the
+design and renames most cells, and the table below counts only the cells that keep their unit's name, mostly registers
+(medians, run r09). The interpolator and the output FIFO settle at the east end and the register block along the south
+edge, as the plan has them. The estimator settles under the western pairs rather than beside the map SRAMs, the TAP near
+the middle of the block rather than at its south edge, and the resampler and the window spread along most of the width.
+
+=================  =====  ================  ================
+unit               cells  median x (um)     median y (um)
+=================  =====  ================  ================
+``u_in_stream``    470    74                131
+``u_window``       2,610  139               91
+``u_disparity``    2,205  56                39
+``u_resampler``    6,223  148               51
+``u_interp``       1,613  280               26
+``u_out_stream``   161    287               23
+``u_regs``         243    128               10
+``u_tap``          216    160               71
+=================  =====  ================  ================
+
+Pins
+~~~~
+
+Every pin lies on the edge of its interface. The west and east groups stay below the SRAM row, up to 5 um short of its
+halo. Each group is kept together and in order, with at least four tracks between pins.
+
+=================  ======  =====  ===================  ====================  ============
+interface          edge    layer  allowed span (um)    run r09 (um)          pins
+=================  ======  =====  ===================  ====================  ============
+pixel input        west    M4     10 to 74 up          68.3 to 73.9          30
+Bayer output       east    M4     10 to 74 up          64.7 to 69.9          28
+AHB-Lite           south   M5     33 to 185 along      165.5 to 182.4        89
+test               south   M5     201 to 302 along     201.2 to 208.7        40
+=================  ======  =====  ===================  ====================  ============
+
+The pixel input group holds ``pix_clk`` and ``pix_rst_n``, and the AHB-Lite group ``fab_clk`` and ``fab_rst_n``. The
+test group holds the JTAG and scan ports, ``test_mode`` and ``scan_en``.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals route on M2 to M7 and clocks on M4 to M7, inside the specification's M1 to M7. M1 holds the cells' pins and
+rails. M8 and M9 carry the supply alone. Global routing keeps half of M2, 40% of M3 and 20% of M4 to M7 in reserve, so
+that pin access on M2 and M3 has room and vertical demand moves up to M5. Run r09's global routing had no overflow and
+used M2 to 41%, M3 to 37%, M4 to 23%, M5 to 9%, M6 to 15% and M7 to 0.4%. Clock wires are estimated as M5 during
+placement and the tree.
+
+Power grid
+----------
+
+The supply comes from bumps at a 50 um pitch in a VDD and VSS checkerboard over the block. Each bump feeds the M9 straps
+of its own net under its 25 um pad. M8 and M9 are wide power-only straps, and M7, M6 and M5 take the supply down to the
+M1 and M2 rails. Over each SRAM a denser set of M5 straps reaches the macro's M4 supply pins.
+
+=====  ==========  ===========  =====================  ============================
+layer  direction   width (um)   pitch per net (um)     straps per net, run r09
+=====  ==========  ===========  =====================  ============================
+M1     horizontal  0.018        0.54 (every row edge)  304
+M2     horizontal  0.018        0.54 (every row edge)  304
+M5     vertical    0.12         5.4, and 2.16 over     146
+                                the SRAMs
+M6     horizontal  0.288        5.4                    31
+M7     vertical    0.544        10.8                   31
+M8     horizontal  1.6          5.0                    33
+M9     vertical    1.6          5.0                    66 VDD, 67 VSS
+=====  ==========  ===========  =====================  ============================
+
+Vias join M1 to M2, M2 to M5, and each pair of neighbouring layers above. The V6 and V8 arrays are spread to 78 nm and
+114 nm cut pitch, because the default arrays break the kit's spacing and wire rules. M8 and M9 are 64% supply metal.
+
+The bumps sit at (25 + 50i, 25 + 50j) um from the south-west corner, for i from 0 to 6 and j from 0 to 2, with VDD where
+i + j is even. That gives 11 VDD and 10 VSS bumps. Each pad covers five M9 straps of its net, and the analysis feeds
+each of those at five points 5 um apart.
+
+Drop budget
+~~~~~~~~~~~
+
+The specification allows a static drop of 3% per rail at 1.25 times peak power, 18.9 mV of the 0.63 V supply at the slow
+corner. Static drop is linear in current, so at peak power the limit is 3% / 1.25 = 2.4% (15.1 mV), which is the figure
+that sign-off holds. Peak is the remosaic workload, because our power comparison (``make power-compare``, on the netlist
+synthesized before run r09) finds concurrent BIST on all twelve SRAMs below it. Each 256x128 counts 4.0 mW and each
+256x32 the larger of 1.5 mW and its Liberty power.
+
+The analysis places ideal supplies at the bump feed points, so it measures the block's own grid. The drop above the
+bumps (package, bumps and the chip's grid) adds to it and must fit in the same 2.4%. The locked limit gives the whole
+2.4% to the block and reserves no share for the levels above. What the block leaves is the chip's share, given per rail
+in the integration notes (RMSC integration notes, section Power).
+
+Sign-off's power and IR checks on run r08's routed database (rerun at commit a05d636) measured 116.8 mW at the slow
+corner, of which 45.7 mW in the SRAMs and 28.3 mW of clock. That is 185 mA at peak and 232 mA at 1.25 times peak, about
+21 mA for each VDD bump.
+
+=====  ===================  ==========================  =======================
+rail   drop at peak, r08    worst point (um)            limit at peak
+=====  ===================  ==========================  =======================
+VDD    9.2 mV, 1.47%        45.3, 123.4                 15.1 mV, 2.4%
+VSS    8.5 mV, 1.35%        316.6, 108.5                15.1 mV, 2.4%
+=====  ===================  ==========================  =======================
+
+Both worst points lie in the SRAM row, the VDD one in the channel between ``u_lb0`` and ``u_lb1`` and the VSS one
+between ``u_lb9`` and the map SRAMs. That is where the plan expected the limit to bind. The line buffers draw 4.0 mW in
+1,404 um2 each (2.85 W/mm2), and the two map SRAMs share the other 5.7 mW of the SRAMs' power in 351 um2 each (8.1
+W/mm2). The rest of the core averages 1.8 W/mm2 (71.1 mW in 39,707 um2).
+
+These figures are estimates. They rest on the kit's typical-only SRAM views and on the specification's SRAM power. Run
+r09 has not been through the IR analysis yet. The flow's own IR run (``make ir``) last ran on run r07's placed design,
+with every signal toggling in a fifth of its cycles, and gave 0.66% (VDD) and 0.99% (VSS) at peak.
+
 Clocks, resets and modes
 ------------------------
 
@@ -343,6 +537,111 @@ shift      1            1          idle         tck
 capture    1            0          idle         tck
 bist       0            0          running      pix_clk, fab_clk, tck
 =========  ===========  =========  ===========  ===========================
+
+Clock trees
+-----------
+
+Each clock has a tree of its own, rooted at its port. ``pix_clk`` and ``fab_clk`` first pass a static mux
+(``u_pix_clock_mux``, ``u_fab_clock_mux``, an ``AO22x2`` with an inverter on the select), which hands both trees to
+``tck`` when ``test_mode`` is 1. The trees are built by OpenROAD's tree builder from LVT buffers (``BUFx12`` at the
+root, ``BUFx4`` to ``BUFx12`` below) with sink clustering, and are routed on M4 to M7. The stock builder alone does not
+close these trees, so the flow adds five steps around it, in this order.
+
+#. The SRAM clock pins are taken off the clock net before the tree is built, because the builder would give the macros
+   a tree of their own, well apart in time from the registers that feed them.
+#. Every clock gate with more than 24 registers is split by place. The builder clocks a gate early by the depth of the
+   tree below it, while the gate's enable comes from a register at the leaves, and a gate over two thousand registers
+   would leave its enable some 250 ps short. The gate's registers are bisected by place until each cluster holds at
+   most 24, and each cluster gets a copy of the gate, an ``ICGx3`` in its middle.
+#. After the tree is built, any register that the builder left on a net that also drives leaf buffers gets a
+   ``BUFx4`` leaf buffer beside it. Such a net spans much of the die, and in run r08 two port registers on one saw
+   85 ps of clock slew at the typical corner.
+#. The fabric tree is delayed to the pixel tree's insertion delay by ``BUFx4`` stages after its mux, until the two
+   mean arrivals lie within 25 ps. In test mode both trees hang on ``tck``, and every fabric-to-pixel path in capture
+   would otherwise need the whole difference in hold buffers. The AHB port budgets count from the mean clock arrival,
+   so they lose nothing.
+#. Each SRAM then gets a ``BUFx4`` of its own beside its clock pin. The buffer is fed from the leaf net of the SRAM's
+   collar registers or from one of the two nets above it, whichever puts the pin nearest 80 ps ahead of those
+   registers, so that the macros' input hold does not need hold buffers on every pin.
+
+Setup and hold are repaired after these steps. The clock cells of run r09's tree database:
+
+=======================  =====  ==================================================
+cell                     count  role
+=======================  =====  ==================================================
+``ICGx3``                912    the 47 clock gates over 24 registers, split
+``ICGx1``                4      gates of exactly 24 registers, left as synthesized
+``BUFx12``, ``BUFx8``    3,534  tree buffers
+``BUFx4``                14     delay stages of the fabric tree
+``BUFx4``                12     SRAM clock buffers
+``BUFx4``                1      leaf buffer of a register above the leaves
+``AO22x2``, ``INVx1``    2, 2   test clock muxes
+=======================  =====  ==================================================
+
+The 47 split gates drive 13,166 registers, on average 12.8 to 17.9 a copy depending on the gate. The largest are
+``u_disparity.u_gate`` (2,191 registers in 128 copies), ``u_resampler.u_gate`` (1,838 in 128) and
+``u_interp.u_clock_gate`` (1,644 in 128), and each of the 21 delay-line stages has 216 or 217 in 16. In run r09 one
+register was left above the leaves, on ``clknet_5_2_0_pix_clock_regs``.
+
+The fabric tree's 14 delay stages in run r09 brought its mean arrival from 169.6 ps to 524.7 ps, against the pixel
+tree's 535.0 ps (late arrivals at the slow corner with placement parasitics, taken while the tree stage ran).
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives each clock's latency in the functional mode as the mean of its early and late arrival, so that the
+derates drop out, with placement estimates for the wires. Run r09's figures come from the clock report script
+(``make clock-report``) run on r09's global-routing database at commit d4123cd. Run r08's come from the same script on
+its routed database.
+
+=========  ======  =========  ========================  =========  ===============  =========
+clock      corner  registers  r09 min / mean / max      r09 skew   r08 mean         r08 skew
+=========  ======  =========  ========================  =========  ===============  =========
+pix_clk    slow    16,407     446.6 / 487.6 / 541.2     94.6       473.1            86.1
+SRAMs      slow    12         491.5 / 567.8 / 612.6                559.6
+fab_clk    slow    179        495.9 / 498.8 / 504.7     8.8        485.1            14.2
+tck        slow    215        489.7 / 495.0 / 505.0     15.3       495.4            19.3
+pix_clk    fast    16,407     265.6 / 289.0 / 330.8     65.3       291.5            57.9
+SRAMs      fast    12         293.0 / 354.1 / 392.1                361.2
+fab_clk    fast    179        285.6 / 288.3 / 292.9     7.3        281.8            11.0
+tck        fast    215        281.6 / 287.0 / 293.9     12.3       286.3            12.8
+=========  ======  =========  ========================  =========  ===============  =========
+
+All figures are in ps. The three trees share one mean insertion delay within 12 ps at the slow corner. The pixel tree
+spreads its registers over 94.6 ps (r09), wider than the 5% or 30 ps around the mean that sign-off allows for port
+registers. In run r08 the port registers themselves were inside that bound. Run r09 has not been through sign-off.
+
+The tree stage's own skew report (run r09, after the SRAM clock buffers and before repair, with ``test_mode`` free,
+uncertainty included and CRPR taken off) gives a setup skew of 199.6 ps on ``pix_clk``, 74.3 ps on ``fab_clk`` and 571.2
+ps on ``tck``. The ``pix_clk`` figure pairs a register with the clock pin of a split gate, which is clocked early by
+design. The ``tck`` figure holds that clock's 300 ps of setup uncertainty, and its worst pair starts at a lockup latch.
+
+SRAM clock leads
+~~~~~~~~~~~~~~~~
+
+The lead is the mean late arrival of an SRAM's collar registers less the late arrival at its clock pin, as the tree
+stage measured it in run r09. The flow aims at 80 ps, within the 60 to 100 ps of the plan.
+
+=============  =========================  =====================  =========
+SRAM           registers' mean (ps)       clock pin (ps)         lead (ps)
+=============  =========================  =====================  =========
+``u_lb0``      537.3                      550.7                  -13.4
+``u_lb1``      527.7                      551.5                  -23.8
+``u_lb2``      524.0                      556.5                  -32.5
+``u_lb3``      521.7                      553.0                  -31.3
+``u_lb4``      520.9                      572.0                  -51.1
+``u_lb5``      530.4                      579.2                  -48.8
+``u_lb6``      518.6                      608.2                  -89.6
+``u_lb7``      522.1                      617.6                  -95.5
+``u_lb8``      522.7                      655.9                  -133.2
+``u_lb9``      524.0                      668.0                  -144.0
+``u_map0``     529.8                      537.8                  -8.0
+``u_map1``     526.8                      541.4                  -14.6
+=============  =========================  =====================  =========
+
+No SRAM reached the aim. Every clock pin arrives after its registers, by 8 to 144 ps. The ten line buffers all hang on
+one net, ``clknet_3_3_0_pix_clock_regs``, and their pins arrive later from west to east along the row. Run r07's leads
+were -167 to +6 ps.
 
 Production test
 ---------------

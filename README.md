@@ -12,10 +12,10 @@ The picture is the routed database of run r08 (commit 1c9a00c), made at a05d636 
 left out: the SRAM row along the north edge in five facing pairs with the two map SRAMs stacked at its east end, and
 the logic below it. `doc/placed.png` is r07's placed database.
 
-**Status: not signed off.** The block is at the first-pass milestone. The RTL is frozen at commit a87fefd and the
-outline at 336.6 x 168.3 um (56,650 um2). Run r08 took the frozen design to GDS and through a whole `signoff run` in
-the four modes at two corners, with detailed routing cut to the router's first pass: sign-off's verdict is FAIL, and
-each miss is listed below and in `signoff/pending`. The figures below are from r08 unless a row says otherwise.
+**Status: not signed off.** The RTL is frozen at commit a87fefd and the outline at 336.6 x 168.3 um (56,650 um2). The
+last whole sign-off run is r08's (verdict FAIL), and the targets below are its figures unless a row says otherwise.
+Run r09 rebuilds the block from synthesis with a fix at the cause of each of r08's failures (`runs/r09_rebuild.rst`)
+and had reached detailed routing at this landing; it has not been through sign-off yet.
 
 ## Targets and results
 
