@@ -122,3 +122,52 @@ Global routing had no overflow (M2 41%, M3 37%, M4 23%, M5 9%, M6 15%, M7 0.4% o
 repair met setup after five minutes (306 endpoints from -80.5 ps) and inserted 360 hold cells::
 
     global route: worst setup slack 8.4 ps, TNS 0.0 ps, worst hold slack 6.8 ps
+
+Detailed routing, first pass: stopped by the machine
+----------------------------------------------------
+
+The first pass (``make route_first``, 12 threads) started at 03:49 and was killed by the kernel's out-of-memory
+handler after 78 minutes, past 90% of the pass::
+
+    Completing 90% with 9803 violations.
+    elapsed time = 01:05:59, memory = 37915.29 (MB).
+    Out of memory: Killed process 16929 (openroad.bin) total-vm:39904352kB, anon-rss:38953880kB
+    route_first: 4700.48 s, 39227096 kB
+
+The router had reached 39 GB, as in r08 (40.7 GB at 14 threads), and our own checks on the placed database (placed
+timing, power and IR at 2.5 GB, sign-off's early check) and a CI trial in another checkout ran beside it on the 47 GB
+machine. That was our mistake: nothing should run beside the router's first pass. No database was written, and there
+was no time left in the session to run the pass again (80 minutes) and land after it.
+
+Up to the point where it stopped, the pass ran beside r08's at about the same speed and with fewer markers:
+
+=========  =======================  =======================
+progress   r08 markers (14 threads)  r09 markers (12 threads)
+=========  =======================  =======================
+30%        5,926                    4,135
+60%        11,524                   7,616
+80%        15,566                   9,803
+90%        15,566                   9,803
+=========  =======================  =======================
+
+The pass reports markers in batches, so these are running counts, not the pass's result. The router's memory grows
+with its progress rather than its threads (14 GB at 10%, 26 GB at 20%, 31 GB at 30%, 38 GB at 90%), so fewer threads
+would not bring its peak much below 35 GB; the route stages must run alone on this machine.
+
+Own checks on r09's placed database
+-----------------------------------
+
+Run at commit 5a62f90 on r09's placed database:
+
+- Placed timing (flow SDC's four modes, ``make timing``): setup -31.7 ps in func and bist, +403.5 ps in shift and
+  capture; hold +32.3 and +15.6 ps.
+- Static IR drop at 1.25 times peak (``make ir``, every signal toggling in a fifth of its cycles): VDD 0.90%, VSS
+  1.24% (limit 3%).
+- Floorplan check: 67 of 68 items pass; utilization 54.3% against the 54% from which the outline was frozen, now an
+  open item of the pending list (``floorplan_utilization``).
+- Sign-off's early check (lock, placement, exceptions, constrained, sdc) first failed on one exception that matched
+  no path: the functional modes' bound from the functional clocks to ``scan_out``, which the new stitch left without
+  a path. With that bound and its flow-mode counterpart removed (commit 8a83f33), all five passed. The flow's SDC
+  selects the same paths as before, so the stages that r09 ran are unchanged by it; ``make`` sees a new stamp,
+  though, and a later session resumes r09's databases with ``make -o build/rmsc/global_route.odb route_first``.
+- Scan chains on the stitched database (``make check-scan``): 16 chains, 1,047 to 1,049 flops, every flop on a chain.
