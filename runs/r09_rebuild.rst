@@ -136,8 +136,8 @@ handler after 78 minutes, past 90% of the pass::
 
 The router had reached 39 GB, as in r08 (40.7 GB at 14 threads), and our own checks on the placed database (placed
 timing, power and IR at 2.5 GB, sign-off's early check) and a CI trial in another checkout ran beside it on the 47 GB
-machine. That was our mistake: nothing should run beside the router's first pass. No database was written, and there
-was no time left in the session to run the pass again (80 minutes) and land after it.
+machine. That was our mistake: nothing should run beside the router's first pass. No database was written. The pass
+was started again at 05:15 from the same global-route database, with nothing else of ours beside it.
 
 Up to the point where it stopped, the pass ran beside r08's at about the same speed and with fewer markers:
 
