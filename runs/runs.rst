@@ -102,8 +102,41 @@ routing.
      - 87,856 / 105,525 after the tree
      - 336.6 x 168.3 um, 53.9% placed
 
+   * - r09
+     - 224b054 to 5a62f90 (stages), 8a83f33 (SDC, no path changed)
+     - global route; the router's first pass killed by the out-of-memory handler at 90%, started again
+     - +8.4 (global route, flow SDC); -16.2 estimated in the BIST mode's own global route
+     - 0
+     - +10.0 in every mode after the mode passes
+     - 0
+     - 9,803 router markers at 90% of the first pass
+     - 89,606 / 102,772 after global routing
+     - 336.6 x 168.3 um, 54.3% placed
+
+Stage times
+-----------
+
+Wall time and peak memory of each stage, from ``/usr/bin/time`` in ``build/flow/logs/*.time``. Global placement ran
+8 threads, detailed routing 14 (r08) and 12 (r09); the rest are mostly single-threaded repair. r08 took its stages up
+to global routing from r07, whose times these are.
+
+======================  ================================  ==============================================
+stage                   r07/r08                           r09
+======================  ================================  ==============================================
+synthesis               520 s, 0.6 GB                     399 s, 0.6 GB
+floorplan, power grid   26 s                              24 s
+global placement        1,147 s, 1.2 GB                   1,296 s, 1.1 GB
+scan stitching          6 s                               3 s
+placement               244 s, 2.6 GB                     196 s, 2.6 GB
+clock trees             3,918 s, 3.6 GB                   3,061 s, 3.6 GB, and 551 s for the mode passes
+global routing          2,452 s, 5.0 GB                   1,585 s, 4.9 GB, and 876 s for the mode passes
+detailed routing        4,210 s, 41.7 GB (first pass,     killed at 4,700 s, 39.2 GB, at 90% of the
+                        fill)                             first pass
+======================  ================================  ==============================================
+
 RTL freeze: commit a87fefd. The RTL has not changed since; a change now needs a reason from a report, a review or a
 failing test.
 
-Records: ``r01_trial_synthesis.rst``, ``r02_r04_placement.rst``, ``r05_r07_first_pass.rst``, ``r08_routed.rst``.
+Records: ``r01_trial_synthesis.rst``, ``r02_r04_placement.rst``, ``r05_r07_first_pass.rst``, ``r08_routed.rst``,
+``r09_rebuild.rst``.
 Sign-off's own record of r08's figures is ``signoff.csv``, written by ``signoff run --record``.
