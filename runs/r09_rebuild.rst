@@ -12,19 +12,19 @@ Routing markers by cell. The router's first pass left 23,008 markers in its repo
 short and spacing marker to the standard cell under it (12,500 of them fall inside a cell row) and counted them
 against the number of cells of each master:
 
-============  =======  =====  ==============
-master        markers  cells  markers a cell
-============  =======  =====  ==============
-AO221x1       5,633    2,700  2.09
-OA33x2        43       31     1.39
-OA222x2       314      389    0.81
-AO32x1        190      311    0.61
-OA211x2       797      2,170  0.37
-OA22x2        418      1,389  0.30
-SDFHx1        2,010    16,766 0.12
-AO21x1        850      5,742  0.15
-XNOR2x2       178      11,922 0.01
-============  =======  =====  ==============
+============  =======  ======  ==============
+master        markers  cells   markers a cell
+============  =======  ======  ==============
+AO221x1       5,633    2,700   2.09
+OA33x2        43       31      1.39
+OA222x2       314      389     0.81
+AO32x1        190      311     0.61
+OA211x2       797      2,170   0.37
+OA22x2        418      1,389   0.30
+SDFHx1        2,010    16,766  0.12
+AO21x1        850      5,742   0.15
+XNOR2x2       178      11,922  0.01
+============  =======  ======  ==============
 
 Most markers sit two to four sites inside a cell, not at its edges, so they come from reaching the pins of a few
 masters rather than from cells abutting. AO221x1 alone carried 45% of them. Synthesis now leaves out AO221, AO32,
