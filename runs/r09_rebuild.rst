@@ -141,14 +141,14 @@ was started again at 05:15 from the same global-route database, with nothing els
 
 Up to the point where it stopped, the pass ran beside r08's at about the same speed and with fewer markers:
 
-=========  =======================  =======================
+=========  ========================  ========================
 progress   r08 markers (14 threads)  r09 markers (12 threads)
-=========  =======================  =======================
-30%        5,926                    4,135
-60%        11,524                   7,616
-80%        15,566                   9,803
-90%        15,566                   9,803
-=========  =======================  =======================
+=========  ========================  ========================
+30%        5,926                     4,135
+60%        11,524                    7,616
+80%        15,566                    9,803
+90%        15,566                    9,803
+=========  ========================  ========================
 
 The pass reports markers in batches, so these are running counts, not the pass's result. The router's memory grows
 with its progress rather than its threads (14 GB at 10%, 26 GB at 20%, 31 GB at 30%, 38 GB at 90%), so fewer threads
