@@ -36,12 +36,12 @@ database (`make signoff`, results in `build/signoff/rmsc_final/`).
 | disparity latency | at most 12 cycles | 10 cycles | `scripts/check_latency.sh` |
 | static IR drop at the workload's power | at most 2.4% (3% at 1.25 times peak) | 1.47% (9.2 mV), estimate; workload power 116.8 mW at the slow corner, 45.7 mW of it in the SRAMs | sign-off `power`, `ir` run on their own, r08 |
 | SLVT share of cells | at most 32% | 6.6% of the routed cells | `make check-slvt`, r08 |
-| cells | 50,000 planned, 100,000 locked | 87,856 synthesized | r07 synthesis |
-| utilization at placement | 54% at RTL freeze | 53.9% | r07, `scripts/check_floorplan.tcl` |
-| global routing | no overflow | 0 overflow, 19% of resources | r07 |
+| cells | 50,000 planned, 100,000 locked | 89,606 synthesized (87,856 in r07 and r08) | r09 synthesis |
+| utilization at placement | 54% at RTL freeze | 54.3% (53.9% in r07 and r08), listed open | r09, `scripts/check_floorplan.tcl` |
+| global routing | no overflow | 0 overflow, 20% of resources | r09 (r07 and r08: 0, 19%) |
 | detailed routing | no violation | 27,675 router markers after the first pass, the only pass run; 18,658 by sign-off's checker | r08, sign-off `routing` |
 | DRC and LVS of the GDS | no marker, no short | DRC: 253 markers in 8 rules that stock blocks do not break (116 of 578 windows); LVS: 1,689 shorts | sign-off `drc`, `lvs`, r08 |
-| scan | 16 chains within 2%, lockup latches | 1,047 to 1,049 flops (0.19% apart), 10 latches; shift through every chain passes on the routed netlist | r07 stitch, `make scan-shift` on r08 |
+| scan | 16 chains within 2%, lockup latches | 1,047 to 1,049 flops (0.19% apart), 12 latches; shift through every chain passes on the routed netlist | r07 stitch, `make scan-shift` on r08 |
 | memory BIST through the TAP | all twelve SRAMs pass; a fault is located | passes on the routed netlist; the planted fault reports its address and bit | `make bist-netlist`, `bist-netlist-fault` on r08 |
 | bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 17 of 17 items, coverage and mutants pass (6 survivors listed) | sign-off, r08 |
 | gate-level simulation, equivalence | bench on both netlists; final equals synthesized | pass (24 of 24; equiv and rtl 6 of 6) | sign-off, r08 |
@@ -54,47 +54,45 @@ Paths through the SRAMs are estimates for the same reason.
 
 Closed: specification, interface and design review; bit-exact reference model; full RTL at size, frozen; self-checking
 testbench with coverage and mutants, in CI; constraints for the four modes; the flow through `make` from the RTL to
-GDS, run whole once (r08: synthesis, floorplan, power grid to M9, placement, scan stitching, clock trees, global and
-detailed routing, fill, GDS, routed netlist); the frozen outline; a whole `signoff run` of the routed block in four
-modes at two corners; scan shift and memory BIST simulations on the routed netlist, each seen to fail on a bad
-input; scan, SLVT, utilization, latency and power-comparison checks of our own, each seen to fail on a bad input.
+GDS, run whole once (r08); the frozen outline; a whole `signoff run` of the routed block in four modes at two corners
+(r08); scan shift and memory BIST simulations on the routed netlist, each seen to fail on a bad input; scan, SLVT,
+utilization, latency, routed timing and power-comparison checks of our own, each seen to fail on a bad input; the
+hand-off views (`make handoff`: GDS, LEF, Liberty at both corners, netlists, SPEF, a standalone SDC for each mode and
+corner), each read back and seen to fail on a damaged view, built so far from r08's database.
 
-Sign-off of r08 passed lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
-placement, macros, grid, parasitics, corners, sdc, constrained and exceptions; antenna, frozen and rebuilt have
-nothing to judge. It failed (each in `signoff/pending`):
+Since r08 (run r09, `runs/r09_rebuild.rst`), each of r08's failures has a fix at its cause in the scripts, and the
+block was rebuilt from synthesis to global routing with them:
 
-- `routing`, `drc`, `lvs`: detailed routing ran only the router's first pass, since each of its first three passes
-  reroutes every net and takes 68 to over 100 minutes here, so the whole router and sign-off after it would not have
-  ended in one working session. The first pass leaves 27,675 markers, most on M2 near the cells' pins; they give the
-  DRC markers and the 1,689 shorts that LVS finds. The next run resumes the router on this database.
-- `slack`: hold misses of 35 to 56 ps on input-port registers in every mode, and -6.1 ps of setup on two resampler
-  paths. The timing ECO stage (`make eco`), which repairs hold on extracted parasitics, has run only as a trial on a
-  globally routed database; on a database with the first pass's shorts it would not tell much.
-- `electrical`: slew up to 0.62 ns on the D pins of resampler FIR tap registers. The nets are not traced yet; they
-  may be among those that the first pass left with shorts.
-- `clocks`: clock-pin slew of 85 ps at the typical corner on three registers (`cfg_inv_g[4]` and its neighbours),
-  against 60 ps.
-- `power` and `ir` stopped on the configuration in the whole run (an SRAM entry of 0.0 mW, which sign-off refuses).
-  With the entry removed, the two checks ran again on their own on the same database and passed
-  (`build/signoff/rmsc_final_power/`); the whole run's record still shows them as errors.
+- Detailed routing: synthesis leaves out the five AO and OA masters that carried most of r08's M2 markers (AO221x1
+  alone 2.1 a cell); the router's first pass in r09 had 9,803 markers at 90% against r08's 15,566.
+- Timing: the flow's SDC no longer bounds pixel and AHB ports into `tck`-clocked registers, a combination of no mode
+  that had taken the tree and global-routing repair (-344 ps); hold is repaired once in each mode's own SDC after the
+  tree and after global routing, so all four modes stand at +10 ps of hold there; hold repair may use the HB delay
+  cells, and needed 2,909 of them against r08's 11,292 buffers.
+- Slew: the 0.62 ns at the FIR tap registers came from one tie cell that drove 90 pins across the die; placement now
+  gives each constant load its own. The 85 ps clock slew came from two registers left on a net above the leaves; the
+  tree stage now gives such registers a leaf buffer.
+- Test structures: every scan chain ends on a test clock flop, so `scan_out` needs no crossing entry; the `trst_n`
+  crossing lists its eleven flops and its structure.
+- The timing ECO runs one session for the flow's SDC and one for each mode, then routes what they changed.
+- The bench kills four of the six surviving mutants; one survivor is equivalent in functional operation and one only
+  moves a synchronizer's latency, which the specification leaves free (`tb/README.rst`).
 
-Also open:
+Open (each in `signoff/pending` with its figure):
 
-- The collar registers of the ten line-buffer SRAMs were merged by synthesis into one set of 259 flops. Keeping them
-  apart costs 1,500 flops and 427 um2 of cells in a trial synthesis, about 0.8 points of utilization over the frozen
-  outline's 54%; the choice between that and the outline is open. The SRAM clock pins lead their collar by -167 to +6
-  ps against the 80 ps planned.
-- The pixel tree spreads its registers over 86 ps at the slow corner; the registers on port paths are within
-  sign-off's bound.
-- In the flow's own SDC, a pixel-clock input port reaches pixel registers that test mode clocks from `tck`, a
-  combination that exists in no mode, and repair spends itself on it. The ECO stage sets these paths false; the flow's
-  SDC is unchanged in r08, since a change there reruns every stage.
-- Chain 3 ends on the source of a toggle synchronizer (`u_regs.config_toggle[6]`); sign-off takes it under the
-  `scan_out` crossing entry, but the stitcher should end no chain on a crossing's source.
-- Six mutants survive the bench (listed by sign-off `mutants`, which passes at its thresholds).
-- The vertical colour leak of the resampler (design review S1).
-- 87,856 cells against the planned 50,000 (run r01 gives the breakdown).
-- CI took 47 minutes on the last landing against an aim of 20, most of it synthesis and global placement.
+- r09 has no routed database yet: its router's first pass was killed by the out-of-memory handler at 90% (39 GB, with
+  checks of ours running beside it) and was started again at the end of the session. Routing, DRC, LVS, routed slack,
+  slew and clocks therefore still stand at r08's sign-off figures above.
+- r09's placement fills 54.3% of the core, over the 54% from which the outline was frozen, because the masters left out
+  of synthesis cost about 1.6% of cell area; the outline stays as frozen.
+- The collar registers of the ten line buffers are merged by synthesis, and the SRAM clock pins lag their collars
+  (r09: 8 to 144 ps) instead of leading by 80 ps. Both are to be decided from the routed timing at every SRAM pin,
+  which `make final-timing` now reports for each mode and corner.
+- Flow time: r09 took 2 h 13 min to global routing; the tree stage spends 25 minutes in whole-design parasitic
+  estimates while choosing SRAM clock taps and fabric delay stages, global placement 20 minutes in its timing-driven
+  buffering, and the router's first pass about an hour at 39 GB.
+- The vertical colour leak of the resampler (design review S1); 89,606 cells against the planned 50,000; CI at 47
+  minutes on the last landing against an aim of 20.
 
 Only SIGNOFF PASS from `signoff run` counts as signed off; nothing in this repository stands in for it.
 
@@ -108,12 +106,14 @@ the project's sign-off.
 |---|---|
 | `make ci` | the test command: model tests, four-state start and its bad case, latency and its bad case, sign-off of function (lock, design, bench, coverage, mutants), the flow through placement with its checks, utilization, SLVT and scan checks with their bad cases, the power comparison and its bad case, and `signoff run --early` on the placed database |
 | `make signoff` | the whole level to GDS, then `signoff run signoff/rmsc.toml` and our own checks on the routed design beside it: routed timing in every mode at both corners, SLVT, clock report, scan shift and BIST on the routed netlist with their bad cases, four-state (`scripts/signoff.sh`) |
-| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `eco`, `final` | flow stages, each with its database under `build/rmsc/`; `eco` is the timing ECO on the routed database, and `final` writes the GDS, the netlist and the routed timing in every mode at both corners |
+| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route_first`, `route`, `eco`, `final` | flow stages, each with its database under `build/rmsc/`; `route_first` is the router's first pass and `route` the rest of it with fill; `eco` is the timing ECO on the routed database, and `final` writes the GDS, the netlist and the routed timing in every mode at both corners |
 | `make signoff SIGNOFF_STAGE=eco` | the same on the timing ECO's database (`build/signoff/rmsc_eco/`) in place of the routed one (`build/signoff/rmsc_final/`) |
 | `make timing`, `make ir` | placed timing in the four modes, static IR drop on the placed grid |
 | `make check-floorplan`, `check-scan`, `check-slvt`, `clock-report` | floorplan, scan, SLVT and clock-tree checks of our own |
 | `make scan-shift`, `bist-netlist`, `bist-netlist-fault`, `four-state` | scan shift, memory BIST and four-state simulations |
 | `make power-compare`, `make power-sources` | workload against BIST power, and the bump feed points for sign-off |
+| `make handoff` | the hand-off views of the routed database in `build/handoff/`, each read back (`handoff-check-bad` shows each read-back failing on a damaged view) |
+| `make final-timing-bad`, `bench-bad`, `listed-misses-bad` | bad cases of the routed timing check, the testbench's own checks and the pending-list matching of our floorplan check |
 | `make cases`, `make picture`, `make picture-routed` | test cases from the model, the placed and the routed layout pictures |
 
 `build/` may be a link to a folder outside the checkout; a stage is redone when the content of its inputs changes.
