@@ -310,3 +310,5 @@ picture-routed: $(FINAL_DB)
 picture: $(BUILD_DIR)/placed.odb
 	env DB=$(BUILD_DIR)/placed.odb DEF=$(BUILD_DIR)/placed.def openroad -exit scripts/write_def.tcl > $(LOG_DIR)/picture.log 2>&1
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD_DIR)/placed.def doc/placed.png
+
+include ci.mk
