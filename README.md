@@ -92,7 +92,8 @@ Open (each in `signoff/pending` with its figure):
   estimates while choosing SRAM clock taps and fabric delay stages, global placement 20 minutes in its timing-driven
   buffering, and the router's first pass about an hour at 39 GB.
 - The vertical colour leak of the resampler (design review S1); 89,606 cells against the planned 50,000; CI at 47
-  minutes on the last landing against an aim of 20.
+  minutes on the last landing against an aim of 20 (50 minutes in a trial with its steps side by side, since synthesis,
+  global placement and placement still run in a row).
 
 Only SIGNOFF PASS from `signoff run` counts as signed off; nothing in this repository stands in for it.
 
@@ -104,7 +105,7 @@ the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, four-state start and its bad case, latency and its bad case, sign-off of function (lock, design, bench, coverage, mutants), the flow through placement with its checks, utilization, SLVT and scan checks with their bad cases, the power comparison and its bad case, and `signoff run --early` on the placed database |
+| `make ci` | the test command (`scripts/ci.sh`, independent steps side by side on pinned cores): model tests, four-state start and its bad case, latency and its bad case, sign-off of function (lock, design, bench, coverage, mutants), the flow through placement with placed timing, IR drop and the floorplan check, utilization, SLVT, scan and pending-list checks with their bad cases, the power comparison and its bad case, and `signoff run --early` on the placed database |
 | `make signoff` | the whole level to GDS, then `signoff run signoff/rmsc.toml` and our own checks on the routed design beside it: routed timing in every mode at both corners, SLVT, clock report, scan shift and BIST on the routed netlist with their bad cases, four-state (`scripts/signoff.sh`) |
 | `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route_first`, `route`, `eco`, `final` | flow stages, each with its database under `build/rmsc/`; `route_first` is the router's first pass and `route` the rest of it with fill; `eco` is the timing ECO on the routed database, and `final` writes the GDS, the netlist and the routed timing in every mode at both corners |
 | `make signoff SIGNOFF_STAGE=eco` | the same on the timing ECO's database (`build/signoff/rmsc_eco/`) in place of the routed one (`build/signoff/rmsc_final/`) |
