@@ -150,7 +150,39 @@ progress   r08 markers (14 threads)  r09 markers (12 threads)
 90%        15,566                    9,803
 =========  ========================  ========================
 
-The pass reports markers in batches, so these are running counts, not the pass's result. The router's memory grows
+The pass reports markers in batches, so these are running counts, not the pass's result.
+
+Started again at 05:15 with nothing else of ours beside it (``make -o build/rmsc/global_route.odb route_first``, commit
+8a83f33; the SDC change since global routing selects no other path in the flow's mode), the pass ended after 73
+minutes and wrote ``routed_first.odb``::
+
+    [INFO DRT-0199]   Number of violations = 19140.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    206      0    263      0     14      0      0      0
+    EOL                  0    582      0     96      0    103      0      7      0      0      0      0
+    Metal Spacing      535    518      0   1267      0    460      0    149      0      0      0      0
+    Recheck             20   4308      0   2399      0    455      0     59      0     22      0      2
+    Short                0   1568     49    284     12    321     35    128      4     35      4      0
+    eolKeepOut           0   4287      0    456      0    450      0     42      0      0      0      0
+    [INFO DRT-0267] cpu time = 13:43:57, elapsed time = 01:13:21, memory = 36914.94 (MB), peak = 39458.49 (MB)
+    route_first: 4840.13 s, 40405492 kB
+
+=====================  =======  =======
+first pass             r08      r09
+=====================  =======  =======
+markers                27,675   19,140
+M2 end-of-line keep    10,470   4,287
+M2 end-of-line         1,618    582
+M2 shorts              1,977    1,568
+M1 spacing             190      535
+V3 and V4 cut spacing  406      469
+wire (um)              720,799  708,165
+=====================  =======  =======
+
+Leaving the five masters out took 59% of the M2 end-of-line keep-out markers away, and the whole count fell by 31%.
+M1 spacing rose from 190 to 535 and cut spacing on V3 and V4 next to the M5 straps' via stacks stayed at about 450;
+neither has been looked into yet. The rest of the router (``make route``), its ECO and sign-off did not run in this
+session. The router's memory grows
 with its progress rather than its threads (14 GB at 10%, 26 GB at 20%, 31 GB at 30%, 38 GB at 90%), so fewer threads
 would not bring its peak much below 35 GB; the route stages must run alone on this machine.
 

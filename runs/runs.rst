@@ -104,12 +104,12 @@ routing.
 
    * - r09
      - 224b054 to 5a62f90 (stages), 8a83f33 (SDC, no path changed)
-     - global route; the router's first pass killed by the out-of-memory handler at 90%, started again
+     - the router's first pass (the first start killed by the out-of-memory handler at 90%)
      - +8.4 (global route, flow SDC); -16.2 estimated in the BIST mode's own global route
      - 0
      - +10.0 in every mode after the mode passes
      - 0
-     - 9,803 router markers at 90% of the first pass
+     - 19,140 router markers after the first pass
      - 89,606 / 102,772 after global routing
      - 336.6 x 168.3 um, 54.3% placed
 
@@ -130,8 +130,8 @@ scan stitching          6 s                               3 s
 placement               244 s, 2.6 GB                     196 s, 2.6 GB
 clock trees             3,918 s, 3.6 GB                   3,061 s, 3.6 GB, and 551 s for the mode passes
 global routing          2,452 s, 5.0 GB                   1,585 s, 4.9 GB, and 876 s for the mode passes
-detailed routing        4,210 s, 41.7 GB (first pass,     killed at 4,700 s, 39.2 GB, at 90% of the
-                        fill)                             first pass
+detailed routing        4,210 s, 41.7 GB (first pass,     4,840 s, 40.4 GB (first pass; a first start
+                        fill)                             was killed at 90%)
 ======================  ================================  ==============================================
 
 RTL freeze: commit a87fefd. The RTL has not changed since; a change now needs a reason from a report, a review or a

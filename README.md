@@ -15,7 +15,8 @@ the logic below it. `doc/placed.png` is r07's placed database.
 **Status: not signed off.** The RTL is frozen at commit a87fefd and the outline at 336.6 x 168.3 um (56,650 um2). The
 last whole sign-off run is r08's (verdict FAIL), and the targets below are its figures unless a row says otherwise.
 Run r09 rebuilds the block from synthesis with a fix at the cause of each of r08's failures (`runs/r09_rebuild.rst`)
-and had reached detailed routing at this landing; it has not been through sign-off yet.
+and had finished the router's first pass at this landing (19,140 markers against r08's 27,675); it has not been
+through the rest of the router or sign-off yet.
 
 ## Targets and results
 
@@ -64,7 +65,7 @@ Since r08 (run r09, `runs/r09_rebuild.rst`), each of r08's failures has a fix at
 block was rebuilt from synthesis to global routing with them:
 
 - Detailed routing: synthesis leaves out the five AO and OA masters that carried most of r08's M2 markers (AO221x1
-  alone 2.1 a cell); the router's first pass in r09 had 9,803 markers at 90% against r08's 15,566.
+  alone 2.1 a cell); the router's first pass in r09 left 19,140 markers against r08's 27,675.
 - Timing: the flow's SDC no longer bounds pixel and AHB ports into `tck`-clocked registers, a combination of no mode
   that had taken the tree and global-routing repair (-344 ps); hold is repaired once in each mode's own SDC after the
   tree and after global routing, so all four modes stand at +10 ps of hold there; hold repair may use the HB delay
@@ -80,9 +81,10 @@ block was rebuilt from synthesis to global routing with them:
 
 Open (each in `signoff/pending` with its figure):
 
-- r09 has no routed database yet: its router's first pass was killed by the out-of-memory handler at 90% (39 GB, with
-  checks of ours running beside it) and was started again at the end of the session. Routing, DRC, LVS, routed slack,
-  slew and clocks therefore still stand at r08's sign-off figures above.
+- r09's router first pass ended with 19,140 markers against r08's 27,675 (M2 end-of-line keep-out 4,287 against
+  10,470); a first start was killed by the out-of-memory handler at 90% (39 GB, with checks of ours beside it). The
+  rest of the router, the ECO and sign-off have not run on r09, so routing, DRC, LVS, routed slack, slew and clocks
+  still stand at r08's sign-off figures above.
 - r09's placement fills 54.3% of the core, over the 54% from which the outline was frozen, because the masters left out
   of synthesis cost about 1.6% of cell area; the outline stays as frozen.
 - The collar registers of the ten line buffers are merged by synthesis, and the SRAM clock pins lag their collars
