@@ -194,9 +194,24 @@ $(BUILD_DIR)/routed_first.odb: $(BUILD_DIR)/global_route.odb $(STAMP_DIR)/route_
 	$(call run_stage,route_first,openroad -exit flow/route_first.tcl)
 	@grep "DRT-0199\|Number of violations" $(LOG_DIR)/route_first.log | tail -1
 
+# Should the router stop on a pin without an access point (DRT-1231), the pin's net loses its wires too and the stage
+# runs again, up to four times; each attempt's log is kept
+ROUTE_UNWIRE_PINS := $(RUN_DIR)/route_unwire_pins.txt
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/routed_first.odb $(STAMP_DIR)/route.sha256
-	$(call run_stage,route,openroad -exit flow/route.tcl)
+	@rm -f $(ROUTE_UNWIRE_PINS) && touch $(ROUTE_UNWIRE_PINS)
+	@for attempt in 1 2 3 4; do \
+	  if $(MAKE) --no-print-directory route-attempt; then exit 0; fi; \
+	  cp $(LOG_DIR)/route.log $(LOG_DIR)/route_attempt$$attempt.log; \
+	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(LOG_DIR)/route.log); \
+	  if [ -z "$$pins" ]; then echo "route: stopped, not on DRT-1231"; exit 1; fi; \
+	  echo "$$pins" >> $(ROUTE_UNWIRE_PINS); \
+	  echo "route: attempt $$attempt stopped on DRT-1231 at: $$pins"; \
+	done; echo "route: four attempts stopped on DRT-1231"; exit 1
 	@grep "DRT-0199\|Number of violations" $(LOG_DIR)/route.log | tail -2
+
+.PHONY: route-attempt
+route-attempt:
+	$(call run_stage,route,env ROUTE_UNWIRE_PINS=$(ROUTE_UNWIRE_PINS) openroad -exit flow/route.tcl)
 
 # Timing ECO on the routed database, with its own detailed routing of what it changed
 $(RUN_DIR)/final.spef: $(BUILD_DIR)/final.odb $(STAMP_DIR)/extract.sha256

@@ -203,3 +203,32 @@ Run at commit 5a62f90 on r09's placed database:
   selects the same paths as before, so the stages that r09 ran are unchanged by it; ``make`` sees a new stamp,
   though, and a later session resumes r09's databases with ``make -o build/rmsc/global_route.odb route_first``.
 - Scan chains on the stitched database (``make check-scan``): 16 chains, 1,047 to 1,049 flops, every flop on a chain.
+
+Detailed routing, the rest of the router: stopped on a pin without access point
+-------------------------------------------------------------------------------
+
+The rest of the router (``make -o build/rmsc/routed_first.odb route``, commit 5bee1fd, 12 threads) started at 07:22
+from the first pass's database. Its first pass ran in the router's incremental mode, since every net had wires, and
+after 31 minutes the router stopped at the end of its first batch of workers::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+    [ERROR DRT-1231] Pin u_line_buffer.write_limit\[12\]$_DFFE_PP_/D does not have access point
+        Completing 20% with 0 violations.
+        elapsed time = 00:19:17, memory = 33669.01 (MB).
+    Error: route.tcl, 10 DRT-1231
+    route: 1868.04 s, 40348008 kB
+
+The pin's net, ``_017442_``, had wires (every one of the 103,016 nets with two or more pins had), and the first
+pass's marker report names it in five markers with its neighbour ``_008466_`` (M2 spacing and end-of-line keep-out at
+119.74, 26.03 um). In the incremental mode the router rips up nets with markers; a worker adds a pin's access points
+only where they lie inside its own box and stops when none does, which the first pass, routing the net from its
+guide, did not meet. The router ran 19 minutes to 20% of the pass at 33.7 GB, where the first pass had taken 26 GB,
+so the incremental mode saved neither time nor memory here.
+
+``flow/route.tcl`` now removes, before the router starts, the wires of every net that the first pass's marker report
+names (7,959 nets of the 19,140 markers), so that its first pass routes them afresh from their guides as the first
+stage did; the Makefile runs the stage again, up to four times, with the nets of any pin that a DRT-1231 line names
+added to the list, keeping each stopped attempt's log as ``route_attemptN.log``. The stopped start's own log was
+overwritten by the next start; the lines above were read from it before. The stage started again at 08:04 with these
+changes; a swap file of 16 GB was added to the machine beforehand (not part of the repository), so
+that a peak over the 47 GB would slow the router rather than end it.
