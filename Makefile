@@ -226,8 +226,22 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/final.odb $(RUN_DIR)/final.spef $(STAMP_DIR)/
 	$(call run_stage,eco_shift,env MODE=shift openroad -exit flow/eco.tcl)
 	$(call run_stage,eco_capture,env MODE=capture openroad -exit flow/eco.tcl)
 	@cat $(REPORT_DIR)/eco_summary_*.txt | grep "^eco"
-	$(call run_stage,eco_route,openroad -exit flow/eco_route.tcl)
+	@rm -f $(ECO_UNWIRE_PINS) && touch $(ECO_UNWIRE_PINS)
+	@for attempt in 1 2 3 4; do \
+	  if $(MAKE) --no-print-directory eco-route-attempt; then exit 0; fi; \
+	  cp $(LOG_DIR)/eco_route.log $(LOG_DIR)/eco_route_attempt$$attempt.log; \
+	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(LOG_DIR)/eco_route.log); \
+	  if [ -z "$$pins" ]; then echo "eco_route: stopped, not on DRT-1231"; exit 1; fi; \
+	  echo "$$pins" >> $(ECO_UNWIRE_PINS); \
+	  echo "eco_route: attempt $$attempt stopped on DRT-1231 at: $$pins"; \
+	done; echo "eco_route: four attempts stopped on DRT-1231"; exit 1
 	@grep "DRT-0199\|Number of violations" $(LOG_DIR)/eco_route.log | tail -1
+
+# The ECO's routing, started again by the rule above when the router stops on DRT-1231
+ECO_UNWIRE_PINS := $(RUN_DIR)/eco_unwire_pins.txt
+.PHONY: eco-route-attempt
+eco-route-attempt:
+	$(call run_stage,eco_route,env ECO_UNWIRE_PINS=$(ECO_UNWIRE_PINS) openroad -exit flow/eco_route.tcl)
 
 # Netlist for simulation, and the GDS streamed with the platform's layer map; the SRAMs have no layout, so their
 # cells stay empty
