@@ -213,6 +213,10 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/routed_first.odb $(STAMP_DIR)/route.sha256
 route-attempt:
 	$(call run_stage,route,env ROUTE_UNWIRE_PINS=$(ROUTE_UNWIRE_PINS) openroad -exit flow/route.tcl)
 
+# The first pass with fill, for sign-off while the rest of the router has not run (SIGNOFF_STAGE=first)
+$(BUILD_DIR)/first.odb: $(BUILD_DIR)/routed_first.odb flow/first_fill.tcl
+	$(call run_stage,first_fill,openroad -exit flow/first_fill.tcl)
+
 # Timing ECO on the routed database, with its own detailed routing of what it changed
 $(RUN_DIR)/final.spef: $(BUILD_DIR)/final.odb $(STAMP_DIR)/extract.sha256
 	$(call run_stage,extract_final,env DB=$(BUILD_DIR)/final.odb SPEF=$@ openroad -exit flow/extract.tcl)

@@ -232,3 +232,32 @@ added to the list, keeping each stopped attempt's log as ``route_attemptN.log``.
 overwritten by the next start; the lines above were read from it before. The stage started again at 08:04 with these
 changes; a swap file of 16 GB was added to the machine beforehand (not part of the repository), so
 that a peak over the 47 GB would slow the router rather than end it.
+
+
+The second start ran the router's first pass over the whole die again, in 77 minutes at 40.5 GB, and ended with more
+markers than the first stage had left::
+
+    route: 19140 first-pass markers name 7961 nets
+    route: wires of 7959 nets removed before routing
+    [INFO DRT-0199]   Number of violations = 22723.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    212      0    257      0     14      0      0      0
+    EOL                  0    565      0    101      0    105      0      9      0      0      0      0
+    Metal Spacing     1775   2525      0   1237      0    459      0    147      0      0      0      0
+    Recheck             21   4455      0   2534      0    528      0     66      0     23      0      2
+    Short                0   1676     51    337     14    331     32    128      4     35      4      0
+    eolKeepOut           0   4089      0    487      0    455      0     45      0      0      0      0
+    [INFO DRT-0267] cpu time = 14:51:55, elapsed time = 01:17:21, memory = 37562.49 (MB), peak = 40534.34 (MB)
+
+No DRT-1231 came. M1 and M2 spacing rose (535 to 1,775 and 518 to 2,525): the 7,959 nets were routed again around
+wires that the first stage had laid for the others, where the first stage had routed all of them together. The
+router's incremental first pass visits every worker of the die as a full pass does, so resuming from the first
+stage's database saved nothing here (77 against 73 minutes). We stopped the router at the start of its second pass
+(09:30), since its remaining passes (r08's second pass had reached 40% after 42 minutes) could not end, and sign-off
+run after them, inside this session's time, and the router writes no database before its end.
+
+What this leaves. A database after the first pass does not make the router restartable on this design: a start from
+it costs a whole pass and leaves more markers. The router's passes at 89,606 cells take 70 to 100 minutes each at 12
+threads and about 40 GB, so the whole router needs one uninterrupted session of several hours, and its time must come
+down at its cause (the markers of the first pass, about 12,000 of them real, spread over the whole logic area rather
+than in hot spots; see the next section) before a whole ``make signoff`` fits in the six hours aimed at.
