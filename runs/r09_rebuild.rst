@@ -261,3 +261,31 @@ it costs a whole pass and leaves more markers. The router's passes at 89,606 cel
 threads and about 40 GB, so the whole router needs one uninterrupted session of several hours, and its time must come
 down at its cause (the markers of the first pass, about 12,000 of them real, spread over the whole logic area rather
 than in hot spots; see the next section) before a whole ``make signoff`` fits in the six hours aimed at.
+
+Where the first pass's markers lie
+----------------------------------
+
+To find the cause of the router's time we binned the first pass's markers (without the 7,265 recheck regions) and the
+cells of ``routed_first.odb`` (without taps) into 10 x 10 um bins of the logic area (399 bins holding cells,
+16,559 um2 of cells, 0.415 of the bins' area on average):
+
+===================  =====  ==============  ================
+cell area in a bin   bins   signal pins     markers a bin
+===================  =====  ==============  ================
+0.10 to 0.20         72     2.3 to 4.9/um2  7 to 9
+0.25 to 0.35         67     5.3 to 7.7/um2  11 to 22
+0.40                 25     9.0/um2         30
+0.45 to 0.55         179    10.9 to 11.3    37 to 43
+0.60 to 0.90         50     10.3 to 11.1    38 to 59
+===================  =====  ==============  ================
+
+Markers follow the density of signal pins (correlation 0.66 over the bins) and level off at about 40 a bin above
+10 pins per um2. Global placement at a target density of 0.60 packs half of the logic bins at 0.45 and more while the
+die's edges and corners stay nearly empty (``doc/placed.png``). Spread evenly, every bin would hold about 0.415 of
+cells; the bins at 0.40 carry 30 markers against the 40 of the packed ones. Lowering the placement density toward the
+average is therefore a candidate for the next run, worth perhaps a quarter of the markers, at the cost of longer
+wires on paths that had +8.4 ps at global routing; it has not been tried. The bins' pin density itself, about 11
+pins per um2 at 0.45 of cell area, stays whatever the spread, so the cell count (89,606 against the planned 50,000)
+is the larger cause. The table comes from ``scripts/marker_density.tcl`` (the cell list of ``routed_first.odb``) and
+``scripts/marker_density.py`` over that list and ``build/flow/reports/route_first_drc.rpt``; the script stops on a
+report without markers.
