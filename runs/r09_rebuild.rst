@@ -282,10 +282,10 @@ cell area in a bin   bins   signal pins     markers a bin
 Markers follow the density of signal pins (correlation 0.66 over the bins) and level off at about 40 a bin above
 10 pins per um2. Global placement at a target density of 0.60 packs half of the logic bins at 0.45 and more while the
 die's edges and corners stay nearly empty (``doc/placed.png``). Spread evenly, every bin would hold about 0.415 of
-cells; the bins at 0.40 carry 30 markers against the 40 of the packed ones. Lowering the placement density toward the
-average is therefore a candidate for the next run, worth perhaps a quarter of the markers, at the cost of longer
-wires on paths that had +8.4 ps at global routing; it has not been tried. The bins' pin density itself, about 11
-pins per um2 at 0.45 of cell area, stays whatever the spread, so the cell count (89,606 against the planned 50,000)
-is the larger cause. The table comes from ``scripts/marker_density.tcl`` (the cell list of ``routed_first.odb``) and
+cells and, by the table, carry some 30 to 35 markers: 12,000 to 14,000 in the 399 bins against the 11,875 counted
+here. Markers rise with density about as fast below 0.45 as the sparse bins would gain, so a lower placement density
+alone does not promise fewer markers; we have not tried it. What the table does show is that the count follows the
+signal pins, about 11 a um2 at 0.45 of cell area whatever the spread, so the cell count (89,606 against the planned
+50,000) is the larger cause. The table comes from ``scripts/marker_density.tcl`` (the cell list of ``routed_first.odb``) and
 ``scripts/marker_density.py`` over that list and ``build/flow/reports/route_first_drc.rpt``; the script stops on a
 report without markers.
