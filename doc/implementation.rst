@@ -84,8 +84,13 @@ Routing, fill and the timing ECO
 Global routing leaves part of M2 and M3 free for pin access (adjustments of 0.50 and 0.40, 0.20 above), so that
 vertical demand goes to M5 rather than M3, and repairs on its own parasitics. Detailed routing runs on 12 threads,
 pinned, in two stages with a database each: the router's first pass (``routed_first.odb``), and the rest of the router
-started from it (``routed.odb``). Finding wires in place, the router runs its first three passes incrementally and then
-repairs the markers. Fill uses the LVT and the SLVT fillers, since the placer fills beside each threshold flavour with
+started from it (``final.odb``). Before the second stage starts, the wires of every net that the first pass's marker
+report names are removed, because the router's incremental pass rips up such nets and stops when a pin has no access
+point inside its worker's box (DRT-1231). Should it still stop so, the named pin's net loses its wires too and the
+stage starts again, up to four times. In run r09 the second stage's first pass took as long as a whole pass and left
+more markers than the first stage, so the split saves a stop's cost but not the router's time. The database
+``first.odb`` is the first pass with fill, which sign-off and the hand-off views can judge while the rest of the router
+has not run (``SIGNOFF_STAGE=first``). Fill uses the LVT and the SLVT fillers, since the placer fills beside each threshold flavour with
 its own; antenna checks run, though ASAP7's technology LEF has no antenna rules.
 
 The timing ECO (``make eco``) is a scripted stage on the routed and filled database. Parasitics are extracted in a
