@@ -266,13 +266,15 @@ $(FINAL_GDS): $(FINAL_DB) $(STAMP_DIR)/gds.sha256
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 	@mv $(@:.gds=.part.gds) $@
 
-# Timing of the routed design with extracted parasitics, one session for each mode and corner as sign-off reads them
+# Timing of the routed design with extracted parasitics, one session for each mode and corner as sign-off reads them.
+# The functional sessions extract each corner's parasitics, and the other modes' six sessions then run side by side.
 CORNERS := slow fast
 $(FINAL_TIMING): $(FINAL_DB) $(STAMP_DIR)/final_timing.sha256
 	@rm -f $@ $(RUN_DIR)/$(SIGNOFF_STAGE)_*.spef
-	@for mode in $(MODES); do for corner in $(CORNERS); do \
-	  $(MAKE) --no-print-directory final-timing-mode MODE=$$mode CORNER=$$corner || exit 1; \
-	done; done
+	@printf '%s\n' $(CORNERS:%=func:%) | xargs -P 2 -I {} sh -c \
+	  'exec $(MAKE) --no-print-directory final-timing-mode MODE=$${0%:*} CORNER=$${0#*:}' {}
+	@printf '%s\n' $(foreach mode,$(filter-out func,$(MODES)),$(CORNERS:%=$(mode):%)) | xargs -P 6 -I {} sh -c \
+	  'exec $(MAKE) --no-print-directory final-timing-mode MODE=$${0%:*} CORNER=$${0#*:}' {}
 	@cat $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(LOG_DIR)/final_timing_$(SIGNOFF_STAGE)_$(mode)_$(corner).log)) \
 	  | grep "^mode " > $@
 	@cat $@

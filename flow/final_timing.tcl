@@ -57,6 +57,7 @@ proc worst_to {pins delay} {
 }
 report_checks -to $sram_pins -path_delay max -format end -group_path_count 3 >> $report
 report_checks -to $sram_pins -path_delay min -format end -group_path_count 3 >> $report
+# A path end's slack is in the library's unit (ps), where the sta:: commands above give seconds
 puts [format "mode %-8s corner %-4s SRAM pins setup %8.1f ps  hold %8.1f ps" $mode $corner \
-  [expr {[worst_to $sram_pins max] * 1e12}] [expr {[worst_to $sram_pins min] * 1e12}]]
+  [worst_to $sram_pins max] [worst_to $sram_pins min]]
 
