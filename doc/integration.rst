@@ -8,9 +8,9 @@ disparity map. Configuration sits on an AHB-Lite slave at 533 MHz, and productio
 BIST under the block's own JTAG TAP at 100 MHz. The ISP carries two instances and gives each a stripe in turn.
 
 The outline is 336.6 by 168.3 um (56,650 um2), with the SRAMs in one row along the north edge and the logic below them.
-The block is not signed off. Unless a line says otherwise, the figures on this page come from run r08, the last run
-that took the block to GDS and through a whole sign-off run. Its misses are listed in the block's front page (RMSC
-remosaic engine, section What is closed and what is open). Run r09 is under way and has measured nothing yet.
+The block is not signed off. Unless a line says otherwise, the figures on this page come from run r09 on the released
+database, the detailed router's first pass with fill, and from the whole sign-off run on it. Its misses are listed in
+the block's front page (RMSC remosaic engine, section What is closed and what is open).
 
 Ports and budgets
 -----------------
@@ -69,10 +69,10 @@ The pins lie in short groups (run r08). The pixel input, its clock and its reset
 west edge, and the Bayer output is on M4 at 64.7 to 69.9 um up the east edge. On the south edge, on M5, the AHB group
 spans 165.5 to 182.4 um from the west corner and the test group 201.2 to 208.7 um.
 
-Run r08 misses hold at some input-port registers against the minimum of 0 ns: by 44.5 ps at the pixel input
-(``u_in_stream.spare_beat``) in the functional mode, and by 55.9 ps from the AHB inputs in shift and capture. Removal
-from ``pix_rst_n`` misses by 32.0 ps in shift and capture. These belong to the block and are open. A top timed against
-this database will see them at the block's inputs.
+On the released database every port meets hold in every mode at both corners. One port path misses setup: the bound
+from ``pix_rst_n`` to ``m_axis_tvalid`` in the functional and BIST modes at the slow corner, by 29.9 ps, because hold
+repair put 140 ps of delay cells on ``pix_rst_n`` before its fanout splits. It belongs to the block and is open. A top
+timed against this database will see it.
 
 Clocks
 ------
@@ -88,17 +88,17 @@ crossing inside the block goes through a synchronizer or is held data qualified 
      - frequency
      - period
      - setup uncertainty
-     - mean insertion delay, slow corner (run r08)
+     - mean insertion delay, slow corner (run r09)
    * - ``pix_clk``
      - 1.125 GHz
      - 888.88 ps
      - 26.7 ps
-     - 473 ps at the registers (86 ps spread), 560 ps at the SRAM clock pins
+     - 488 ps at the registers (95 ps spread), 568 ps at the SRAM clock pins
    * - ``fab_clk``
      - 533 MHz
      - 1,876.1 ps
      - 56.3 ps
-     - 485 ps
+     - 499 ps
    * - ``tck``
      - 100 MHz
      - 10,000 ps
@@ -196,7 +196,7 @@ and no highlight clips, and ``INV`` is its reciprocal (65536 / ``GAIN``, rounded
 
 Output starts once the first six rows of a stripe have been written, and the last five rows drain with no input. A new
 stripe's first beat is taken only once the window has read the previous stripe's last column pair. From the first
-output beat of a stripe to its last the block sustains two pixels a cycle (2.0 in sign-off's workload run of run r08),
+output beat of a stripe to its last the block sustains two pixels a cycle (2.0 in sign-off's workload run),
 and a sink that drops ``m_axis_tready`` for ``n`` cycles costs ``n`` cycles.
 
 Power
@@ -228,15 +228,15 @@ and nothing else.
 The specification limits the static drop to 3% per rail at 1.25 times peak power. Static drop is linear in current, so
 this is 2.4% at peak. The limit covers the whole path from the supply to the cells, and the drop of the levels above
 the block, up to its bump feed points, adds to the block's own. Peak power is that of the remosaic workload, which our
-power comparison finds above concurrent BIST on all twelve SRAMs. Sign-off's power and IR checks of run r08 (on its
-routed database, with the configuration mended at commit a05d636) measured 116.8 mW at the slow corner, 45.7 mW of it
-in the SRAMs, about 185 mA at 0.63 V. The drop was computed with ideal supplies at the bump feed points.
+power comparison finds above concurrent BIST on all twelve SRAMs. Sign-off's power and IR checks of run r09 (on the
+released database, inside the whole sign-off run) measured 115.9 mW at the slow corner, 45.5 mW of it in the SRAMs,
+about 184 mA at 0.63 V. The drop was computed with ideal supplies at the bump feed points.
 
 =====  ======================  ==================  ========================
-rail   block, run r08          limit at peak       left for the levels above
+rail   block, run r09          limit at peak       left for the levels above
 =====  ======================  ==================  ========================
-VDD    9.23 mV, 1.47%          15.1 mV, 2.4%       5.9 mV, 0.93%
-VSS    8.52 mV, 1.35%          15.1 mV, 2.4%       6.6 mV, 1.05%
+VDD    9.10 mV, 1.45%          15.1 mV, 2.4%       6.0 mV, 0.95%
+VSS    10.2 mV, 1.62%          15.1 mV, 2.4%       4.9 mV, 0.78%
 =====  ======================  ==================  ========================
 
 All three columns are at peak power. At 1.25 times peak each figure is 25% higher, and the shares stay the same. The
@@ -303,37 +303,34 @@ same done and pass also show in ``STATUS`` over AHB, and the fail bits in ``BIST
 
 SRAMs 0 to 9 are the line buffers ``u_lb0`` to ``u_lb9`` (bits 0 to 127), and 10 and 11 the map SRAMs ``u_map0`` and
 ``u_map1`` (bits 0 to 31). The SRAMs have no spare rows or columns, so a failing SRAM is logged by address and bit and
-the part is rejected. In run r08 the BIST simulation on the routed netlist passed on all twelve SRAMs, and with a fault
+the part is rejected. In run r09 the BIST simulation on the routed netlist passed on all twelve SRAMs, and with a fault
 planted in one SRAM model it reported that SRAM's address and bit.
 
 Scan
 ~~~~
 
-The block has full scan on 16 chains, ordered by placement and stitched after global placement. In run r08 they hold
+The block has full scan on 16 chains, ordered by placement and stitched after global placement. In run r09 they hold
 16,766 scan flops, 1,047 to 1,049 on each chain (0.19% apart), so a full load takes 1,049 shifts, about 10.5 us at
-100 MHz. A lockup latch (``DLLx1``) sits wherever a chain changes clock domain. There are 12 in run r08, two each on
-chains 5 and 9 and one each on chains 3, 4, 6, 7, 8, 10, 13 and 14. Kept off the chains are the two flops of the pixel
-reset synchronizer and the eleven TAP flops that ``trst_n`` resets.
+100 MHz. A lockup latch (``DLLx1``) sits wherever a chain changes clock domain. There are 22 in run r09, two each on
+chains 5 to 10 and one on each other chain. Kept off the chains are the two flops of the pixel reset synchronizer and
+the eleven TAP flops that ``trst_n`` resets. Every chain ends on a run of ``tck`` flops of the TAP, so ``scan_out`` is
+launched on ``tck`` in every mode.
 
 Every scan flop (``SDFHx1``) passes its inverted output to the next, so ``scan_out`` shows the bit shifted into
 ``scan_in`` inverted when the chain length is odd. Lockup latches do not invert.
 
-=======  ===================  ==============================
-length   chains (run r08)     ``scan_out`` against ``scan_in``
-=======  ===================  ==============================
-1,047    0, 4, 7, 8           inverted
-1,048    1, 2, 5, 9 to 15     true
-1,049    3, 6                 inverted
-=======  ===================  ==============================
+=======  ===========================  ==============================
+length   chains (run r09)             ``scan_out`` against ``scan_in``
+=======  ===========================  ==============================
+1,047    2, 3, 4, 6, 12               inverted
+1,048    1, 7 to 11, 13, 14           true
+1,049    0, 5, 15                     inverted
+=======  ===========================  ==============================
 
-From run r09 on, every chain ends on a run of ``tck`` flops of the TAP, so ``scan_out`` is launched on ``tck`` in
-every mode. In run r08 nine chains ended on pixel or fabric flops, chain 3 on the source of a synchronizer.
-This moves the chain ends and adds lockup latches, and the lengths, latch counts and parities of run r09 are not yet
-measured. The stitch writes each chain's length, latch count and parity to its chain report.
-
-In run r08 a shift through every chain of the routed netlist passed, and the same netlist with chain 3 cut failed on
-chain 3 alone. The shift simulation holds all three resets inactive. No ATPG patterns have been made for the block,
-and capture has been timed but not simulated.
+The stitch writes each chain's length, latch count and parity to its chain report. In run r09 a shift through every
+chain of the routed netlist passed, and the same netlist with chain 3 cut failed on chain 3 alone. The shift
+simulation holds all three resets inactive. No ATPG patterns have been made for the block, and capture has been timed
+but not simulated.
 
 Hand-off views
 --------------
@@ -377,11 +374,11 @@ The block's own SDC counts every port budget from the mean clock arrival at the 
 of the sign-off tool that picks a reference register near the mean. The standalone SDC cannot call it, so each delay
 is written out as the budget plus that register's clock arrival with parasitics, late for ``-max`` and early for
 ``-min``: input delays add the arrival and output delays subtract it. The arrival differs by corner, hence one file a
-corner. For example, on run r08's database in the functional mode at the slow corner the ``pix_clk`` reference arrives at 433.2 ps early and
-496.2 ps late, so the ``s_axis_*`` input delay is 400 + 496.2 = 896.2 ps (max) and 0 + 433.2 ps (min), and the Bayer
-output delay is 578 - 433.2 = 144.8 ps (max). Two bounds that ignore clock latency in the block's SDC are rewritten
-the same way in the functional and BIST files: clocks to ``scan_out`` at 10000 - 498.3 = 9501.7 ps, and ``pix_rst_n``
-to the output ports at 888.88 - 496.2 = 392.7 ps. ``build/handoff/sdc_derivation.txt`` lists every substituted value
+corner. For example, on the released database (run r09) in the functional mode at the slow corner the ``pix_clk``
+reference arrives at 423.5 ps early and 483.2 ps late, so the ``s_axis_*`` input delay is 400 + 483.2 = 883.2 ps (max)
+and 0 + 423.5 ps (min), and the Bayer output delay is 578 - 483.2 = 94.8 ps (max). The bound from ``pix_rst_n`` to the
+two handshake outputs ignores clock latency in the block's SDC and is rewritten the same way in the functional and
+BIST files, at 888.88 - 483.2 = 405.6 ps. ``build/handoff/sdc_derivation.txt`` lists every substituted value
 with its reference register. The numbers hold for the database they were written from, so the files are rebuilt with
 every new database.
 
@@ -401,4 +398,4 @@ pin is therefore an estimate.
 Power and IR drop rest on the specification's per-SRAM figures. Each 256x128 counts 4.0 mW in the workload, its
 Liberty power of 3.27 mW plus 0.73 mW. Each 256x32 counts its Liberty power, about 3.2 mW at full clock, which is more
 than the specification's 1.5 mW. The activity comes from a simulation without cell delays, so glitch power is left
-out. The power of run r08 (116.8 mW) and its drops (1.47% and 1.35%) are estimates for these reasons.
+out. The power of run r09 (115.9 mW) and its drops (1.45% and 1.62%) are estimates for these reasons.

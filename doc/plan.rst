@@ -254,6 +254,12 @@ pins. A request in the cycle before edge ``t`` is registered at ``t``, the macro
 read register takes the word at ``t + 2`` and holds it until the next read. In BIST the input registers take the BIST
 controller's requests and the collar compares its read register with the expected data.
 
+Synthesis merges the ten line buffers' address and write-data input registers into one set of 259 flops, because
+the ten collars register the same signals. The merge is kept. The registers are equal by function, and the BIST mode
+meets setup and hold at every SRAM pin at both corners with them (run r09, below). Each macro keeps its own compare,
+pass and fail flag and first-fail log, so BIST still reports every macro on its own. Keeping the sets apart would cost
+about 1,500 flops and 0.8 points of utilization over the frozen outline.
+
 Column stream
 ~~~~~~~~~~~~~
 
@@ -642,6 +648,22 @@ SRAM           registers' mean (ps)       clock pin (ps)         lead (ps)
 No SRAM reached the aim. Every clock pin arrives after its registers, by 8 to 144 ps. The ten line buffers all hang on
 one net, ``clknet_3_3_0_pix_clock_regs``, and their pins arrive later from west to east along the row. Run r07's leads
 were -167 to +6 ps.
+
+The lead was planned so that the macros' input hold would need no string of hold buffers. As built, the late clock
+pins cost no timing. The worst slack over all SRAM input pins, with parasitics extracted from run r09's routed
+database after the router's first pass (``make final-timing``), is:
+
+=================  ==================  ==================  ==================  ==================
+mode               setup, slow (ps)    hold, slow (ps)     setup, fast (ps)    hold, fast (ps)
+=================  ==================  ==================  ==================  ==================
+func, bist         101.7               51.0                395.6               4.3
+shift, capture     8,939.5             51.0                9,233.4             4.3
+=================  ==================  ==================  ==================  ==================
+
+Every SRAM pin meets setup and hold in every mode at both corners, so the leads stay as built and the plan's 60 to
+100 ps is not pursued further. The worst pins are the write data of ``u_map1``, and the line buffers have more
+margin. These slacks are estimates, because the SRAM model has a typical corner alone, and they rest on the router's
+first pass. ``make final-timing`` reports them on every routed database and fails on a negative one.
 
 Production test
 ---------------

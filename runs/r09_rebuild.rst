@@ -289,3 +289,51 @@ signal pins, about 11 a um2 at 0.45 of cell area whatever the spread, so the cel
 50,000) is the larger cause. The table comes from ``scripts/marker_density.tcl`` (the cell list of ``routed_first.odb``) and
 ``scripts/marker_density.py`` over that list and ``build/flow/reports/route_first_drc.rpt``; the script stops on a
 report without markers.
+
+Rebuild and sign-off on the first pass
+--------------------------------------
+
+The session's machine was replaced, and r09's build folder with it. r09 was rebuilt from an empty build folder at
+commit 7b99c13 and repeated its figures exactly (see the stage times in ``runs.rst``), up to the same 19,140 markers
+after the router's first pass. Since the rest of the router cannot end inside one session, the first pass with fill
+(stage ``first``, ``flow/first_fill.tcl``) went through the whole sign-off run and our own checks
+(``RECORD=1 make SIGNOFF_STAGE=first signoff``, started at commit a1efdc8), and the hand-off views were built from it.
+
+Sign-off's slack check and our routed timing report agree. One endpoint misses setup::
+
+    fail output_setup/func/SS: -0.02994 ns (at least 0), pix_rst_n to m_axis_tvalid; 1 of 72 endpoints miss
+    fail output_setup/bist/SS: -0.02994 ns (at least 0), pix_rst_n to m_axis_tvalid; 1 of 72 endpoints miss
+
+     1    2.8   54.2   97.2  104.1 v hold18258/Y (HB4xp67_ASAP7_75t_L)
+     1    6.1   24.8   42.6  146.7 v hold17799/Y (BUFx4_ASAP7_75t_SL)
+     ...
+                             -29.9   slack (VIOLATED)
+
+Hold repair put 140 ps of delay cells on ``pix_rst_n`` ahead of the point where it splits between the reset
+synchronizer and the gates of the two handshake outputs, so the output bound pays for the synchronizer's removal
+margin. The fix belongs in the ECO stage (delay on the synchronizer's branch alone), which has not run.
+
+Our routed timing report first printed the SRAM pins' slacks 10^12 too large (``get_property`` of a path end gives ps,
+not seconds); the sign was right, so the check was not affected. ``flow/final_timing.tcl`` was mended (commit
+d08766e) and the report run again on the same database.
+
+=============================  ===========================  ===========================
+sign-off item                  r08 (routed, first pass)     r09 (first pass with fill)
+=============================  ===========================  ===========================
+verdict                        FAIL, 20 checks passed       FAIL, 22 checks passed (clocks failed on its stale pending row alone)
+setup, slow corner             -6.1 ps (2 FIR paths)        -29.9 ps (pix_rst_n bound)
+hold, every mode               -55.9 ps                     met (worst +1.1 ps, fast)
+removal, shift and capture     -32.0 ps                     met
+slew                           0.62 ns on 89 to 113 pins    0.395 ns on 23 to 27 pins
+clock-pin slew (typical)       85 ps on 3 pins              within 60 ps on every pin
+router markers                 27,675                       19,140
+sign-off routing markers       18,658                       10,793
+DRC markers (judged rules)     253 in 8 rules               265 in 12 rules
+LVS shorts                     1,689                        1,439
+power, IR drop                 stopped on configuration     pass, VDD 1.45%, VSS 1.62%
+SRAM pins, every mode          not reported                 met (setup +101.7, hold +4.3 ps)
+=============================  ===========================  ===========================
+
+The slew misses are new in kind: the worst pins are ``place6357/A`` and the enable of
+``u_window.g_word[6].u_transport_gate.u_icg_copy7``, not the tie-cell net of r08. They have not been traced, and the
+DRC markers have not been compared with the router's marker map.

@@ -103,15 +103,27 @@ routing.
      - 336.6 x 168.3 um, 53.9% placed
 
    * - r09
-     - 224b054 to 5a62f90 (stages), 8a83f33 (SDC, no path changed)
-     - the router's first pass (the first start killed by the out-of-memory handler at 90%)
-     - +8.4 (global route, flow SDC); -16.2 estimated in the BIST mode's own global route
+     - 224b054 to 5a62f90 (stages), 8a83f33 (SDC, no path changed); rebuilt at 7b99c13
+     - the router's first pass with fill, and a whole sign-off run on it (stage ``first``)
+     - -29.9 (sign-off, slow corner, the ``pix_rst_n`` bound to ``m_axis_tvalid``); +8.4 at global routing
+     - -0.030
+     - +1.1 (sign-off, fast corner), met in every mode
      - 0
-     - +10.0 in every mode after the mode passes
-     - 0
-     - 19,140 router markers after the first pass
+     - 19,140 router markers after the first pass; 10,793 by sign-off's routing check, 265 DRC, 1,439 LVS shorts
      - 89,606 / 102,772 after global routing
      - 336.6 x 168.3 um, 54.3% placed
+
+   * - r10
+     - branch ``next`` on 7b99c13 (``r10_flow_time_trials.rst``)
+     - trials: synthesis with ABC's area script; global placement without ABC's buffers, stopped in the tree stage;
+       the tree stage with one estimate a step, through global routing (r10b)
+     - r10b: +8.4 (global route, flow SDC)
+     - 0
+     - r10b: +10.0 in every mode after the mode passes
+     - 0
+     - 
+     - 119,860 synthesized with the area script; r10b 102,719 after global routing
+     - r10: 54% placed
 
 Stage times
 -----------
@@ -120,23 +132,36 @@ Wall time and peak memory of each stage, from ``/usr/bin/time`` in ``build/flow/
 8 threads, detailed routing 14 (r08) and 12 (r09); the rest are mostly single-threaded repair. r08 took its stages up
 to global routing from r07, whose times these are.
 
-======================  ================================  ==============================================
-stage                   r07/r08                           r09
-======================  ================================  ==============================================
-synthesis               520 s, 0.6 GB                     399 s, 0.6 GB
-floorplan, power grid   26 s                              24 s
-global placement        1,147 s, 1.2 GB                   1,296 s, 1.1 GB
-scan stitching          6 s                               3 s
-placement               244 s, 2.6 GB                     196 s, 2.6 GB
-clock trees             3,918 s, 3.6 GB                   3,061 s, 3.6 GB, and 551 s for the mode passes
-global routing          2,452 s, 5.0 GB                   1,585 s, 4.9 GB, and 876 s for the mode passes
-detailed routing        4,210 s, 41.7 GB (first pass,     4,840 s, 40.4 GB (first pass; a first start
-                        fill)                             was killed at 90%)
-======================  ================================  ==============================================
+======================  ================================  ==============================  ==============================
+stage                   r07/r08                           r09                             r09 rebuilt (7b99c13)
+======================  ================================  ==============================  ==============================
+synthesis               520 s, 0.6 GB                     399 s, 0.6 GB                   424 s, 0.6 GB
+floorplan, power grid   26 s                              24 s                            33 s
+global placement        1,147 s, 1.2 GB                   1,296 s, 1.1 GB                 1,428 s, 1.2 GB
+scan stitching          6 s                               3 s                             4 s
+placement               244 s, 2.6 GB                     196 s, 2.6 GB                   244 s, 2.6 GB
+clock trees             3,918 s, 3.6 GB                   3,061 s, 3.6 GB, and 551 s      3,222 s, 3.6 GB, and 633 s
+                                                          for the mode passes             for the mode passes
+global routing          2,452 s, 5.0 GB                   1,585 s, 4.9 GB, and 876 s      1,838 s, 4.9 GB, and 1,009 s
+                                                          for the mode passes             for the mode passes
+detailed routing,       4,210 s, 41.7 GB (with fill)      4,840 s, 40.4 GB (a first       4,777 s, 40.4 GB
+first pass                                                start was killed at 90%)
+fill on the first pass                                                                    335 s, 3.2 GB
+rest of the router                                        1,868 s, 40.3 GB (stopped on
+                                                          DRT-1231); 4,641 s, 40.5 GB
+                                                          for another whole pass, then
+                                                          stopped
+======================  ================================  ==============================  ==============================
+
+The rebuild of r09 ran from an empty build folder on a new machine at commit 7b99c13 (the flow of 5bee1fd with the
+second routing stage's changes, which it did not reach) and repeated r09's figures exactly: 89,606 cells, the tree's
+repair from -134.0 ps, 8,755 hold endpoints, +8.4 ps after global routing and 19,140 markers after the router's first
+pass. Up to 12:36 it shared the machine with run r10's trials, which slowed global placement and the tree stage; it
+took 3 h 52 min from synthesis to the filled first pass.
 
 RTL freeze: commit a87fefd. The RTL has not changed since; a change now needs a reason from a report, a review or a
 failing test.
 
 Records: ``r01_trial_synthesis.rst``, ``r02_r04_placement.rst``, ``r05_r07_first_pass.rst``, ``r08_routed.rst``,
-``r09_rebuild.rst``.
+``r09_rebuild.rst``, ``r10_flow_time_trials.rst``.
 Sign-off's own record of r08's figures is ``signoff.csv``, written by ``signoff run --record``.
