@@ -153,11 +153,40 @@ set mux_place [list [expr {[$mux_box xMin] / double($dbu)}] [expr {[$mux_box yMi
 set balance [open $report_dir/clock_balance.txt w]
 puts $balance [format "# Fabric tree delayed to the pixel tree, written by flow/cts.tcl\npixel %.1f ps, fabric %.1f ps" \
   $pixel_mean $fabric_mean]
-for {set stage 0} {$pixel_mean - $fabric_mean > 25.0 && $stage < 40} {incr stage} {
-  set root [get_nets -of_objects [get_pins -of_objects $mux -filter "direction == output"]]
-  insert_buffer -net [get_full_name $root] -buffer_cell BUFx4_ASAP7_75t_L -location $mux_place \
-    -buffer_name fab_clock_delay -net_name fab_clock_delay
+# One stage first, to measure what a stage adds; then as many more as the rest of the difference needs, in one
+# step, and single stages after that while the difference is still over 25 ps. Each step takes one whole-design
+# parasitic estimate (about 30 s here), where a stage at a time took 14 of them in run r09.
+proc add_fab_delay {count} {
+  global mux mux_place
+  for {set i 0} {$i < $count} {incr i} {
+    set root [get_nets -of_objects [get_pins -of_objects $mux -filter "direction == output"]]
+    insert_buffer -net [get_full_name $root] -buffer_cell BUFx4_ASAP7_75t_L -location $mux_place \
+      -buffer_name fab_clock_delay -net_name fab_clock_delay
+  }
   estimate_parasitics -placement
+}
+set stage 0
+if {$pixel_mean - $fabric_mean > 25.0} {
+  set before $fabric_mean
+  add_fab_delay 1
+  incr stage
+  set fabric_mean [mean_arrival $fabric_pins]
+  puts $balance [format "stage 1: fabric %.1f ps" $fabric_mean]
+  set per_stage [expr {$fabric_mean - $before}]
+  if {$per_stage <= 0.0} {
+    error "cts: a fabric delay stage added [format %.1f $per_stage] ps"
+  }
+  # The first stage adds least (run r09: 23.4 ps, the later ones 25.5), so this count does not overshoot the window
+  set more [expr {int(floor(($pixel_mean - $fabric_mean - 25.0) / $per_stage))}]
+  if {$more > 0 && $stage + $more <= 40} {
+    add_fab_delay $more
+    incr stage $more
+    set fabric_mean [mean_arrival $fabric_pins]
+    puts $balance [format "stages 2 to %d: fabric %.1f ps" $stage $fabric_mean]
+  }
+}
+for {} {$pixel_mean - $fabric_mean > 25.0 && $stage < 40} {incr stage} {
+  add_fab_delay 1
   set fabric_mean [mean_arrival $fabric_pins]
   puts $balance [format "stage %d: fabric %.1f ps" [expr {$stage + 1}] $fabric_mean]
 }
@@ -229,11 +258,15 @@ proc rise_arrival {pin} {
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 set channel [open $report_dir/sram_clock.txt w]
 puts $channel "# SRAM clock pins on the register tree, written by flow/cts.tcl"
-puts $channel "# sram, collar registers, their mean arrival (ps), tree net chosen, clock pin arrival (ps), lead (ps)"
+puts $channel "# sram, collar registers, their mean arrival (ps), tree net chosen, lead of the clock pin (ps)"
+# Every SRAM's buffer and its candidates first: the leaf net that drives most of its collar registers, and up to two
+# tree nets above it
+set candidates [dict create]
 foreach sram $srams {
+  set name [$sram getName]
   set collars [collar_flops $sram]
   if {[llength $collars] == 0} {
-    error "no collar registers found for [$sram getName]"
+    error "no collar registers found for $name"
   }
   set total 0.0
   set leaves [dict create]
@@ -241,40 +274,74 @@ foreach sram $srams {
     set total [expr {$total + [rise_arrival "[$flop getName]/CLK"]}]
     dict incr leaves [[[$flop findITerm CLK] getNet] getName]
   }
-  set collar_mean [expr {$total / [llength $collars]}]
+  dict set collar_count $name [llength $collars]
+  dict set collar_mean $name [expr {$total / [llength $collars]}]
   set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
 
-  set buffer [odb::dbInst_create $block $buffer_master "[$sram getName]_clock_buffer"]
-  set clock_net [odb::dbNet_create $block "[$sram getName]_clock"]
+  set buffer [odb::dbInst_create $block $buffer_master "${name}_clock_buffer"]
+  set clock_net [odb::dbNet_create $block "${name}_clock"]
   $clock_net setSigType CLOCK
   [$buffer findITerm Y] connect $clock_net
   [$sram findITerm clk] connect $clock_net
   set pin_box [[$sram findITerm clk] getBBox]
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
+  dict set buffers $name $buffer
 
   set net [$block findNet $leaf]
-  set best ""
+  set list {}
   for {set level 0} {$level < 3 && $net ne "NULL"} {incr level} {
-    [$buffer findITerm A] connect $net
-    estimate_parasitics -placement
-    set lead [expr {$collar_mean - [rise_arrival "[$sram getName]/clk"]}]
-    if {$best eq "" || abs($lead - $sram_lead) < abs($best_lead - $sram_lead)} {
-      set best $net
-      set best_lead $lead
-    }
-    [$buffer findITerm A] disconnect
+    lappend list $net
     set driver [net_driver $net]
     if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  [$buffer findITerm A] connect $best
-  puts $channel [format "%s %d %.1f %s %.1f" [$sram getName] [llength $collars] $collar_mean [$best getName] $best_lead]
+  dict set candidates $name $list
 }
-close $channel
+# Then one tree level at a time for all SRAMs together, with one parasitic estimate a level (three in all, where one
+# SRAM and one level at a time took 36 in run r09): each buffer hangs on its candidate of that level, or stays on its
+# last one where it has no more
+set best [dict create]
+for {set level 0} {$level < 3} {incr level} {
+  foreach sram $srams {
+    set name [$sram getName]
+    set list [dict get $candidates $name]
+    set net [lindex $list [expr {min($level, [llength $list] - 1)}]]
+    set input [[dict get $buffers $name] findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $net
+  }
+  estimate_parasitics -placement
+  foreach sram $srams {
+    set name [$sram getName]
+    if {$level >= [llength [dict get $candidates $name]]} continue
+    set lead [expr {[dict get $collar_mean $name] - [rise_arrival "$name/clk"]}]
+    if {![dict exists $best $name] || abs($lead - $sram_lead) < abs([lindex [dict get $best $name] 1] - $sram_lead)} {
+      dict set best $name [list [lindex [dict get $candidates $name] $level] $lead]
+    }
+  }
+}
+foreach sram $srams {
+  set name [$sram getName]
+  lassign [dict get $best $name] net lead
+  set input [[dict get $buffers $name] findITerm A]
+  $input disconnect
+  $input connect $net
+}
 global_connect
 detailed_placement
 estimate_parasitics -placement
+# The leads as chosen, measured again with every buffer on its chosen net
+foreach sram $srams {
+  set name [$sram getName]
+  set net [[[dict get $buffers $name] findITerm A] getNet]
+  set lead [expr {[dict get $collar_mean $name] - [rise_arrival "$name/clk"]}]
+  puts $channel [format "%s %d %.1f %s %.1f" $name [dict get $collar_count $name] [dict get $collar_mean $name] \
+    [$net getName] $lead]
+}
+close $channel
 unset_case_analysis [get_ports test_mode]
 
 report_clock_skew > $report_dir/cts_skew.txt

@@ -11,7 +11,24 @@ set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 # Clock domain of a net: the clock port found by walking back through buffers, clock gates and the test clock
 # muxes. A mux is followed on its functional arm, because in test mode every arm carries tck and the chains must
 # still see the functional domains.
+# Placement's repair may buffer test_mode, so a mux select is traced back through buffers to the port
 set test_mode_net [[$block findBTerm test_mode] getNet]
+proc port_net {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
 proc net_domain {net} {
   global domain_of_net test_mode_net
   set name [$net getName]
@@ -37,7 +54,7 @@ proc net_domain {net} {
   set select [$driver findITerm B2]
   if {[string match ICG* $master]} {
     set source [$driver findITerm CLK]
-  } elseif {$select ne "NULL" && [$select getNet] eq $test_mode_net} {
+  } elseif {$select ne "NULL" && [port_net [$select getNet]] eq $test_mode_net} {
     set source [$driver findITerm A1]
   } else {
     set inputs [lmap iterm [$driver getITerms] {

@@ -109,8 +109,9 @@ shift    421.8, 10.0 ps          405.2, 9.9 ps
 capture  365.3, -6.6 ps          349.3, -9.5 ps
 =======  ======================  ======================
 
-The stage is 20 minutes shorter with the same tree, the same fabric delay and the same setup repair. It is adopted
-for the next run.
+The stage is 20 minutes shorter with the same tree, the same fabric delay and the same setup repair. It is taken
+into the flow after release 1.0, together with the stitcher's trace through buffers, which gives the same chains as
+before on r09's global placement.
 
 What was not tried
 ------------------

@@ -91,7 +91,7 @@ Open (each in `signoff/pending` with its figure):
 - Placement at 54.3% against the 54% of the frozen outline; the outline stays as frozen.
 - Flow time: r09 took 2 h 13 min to global routing and the router's first pass 73 minutes at 40 GB. The tree stage
   with one parasitic estimate a step (run r10, `runs/r10_flow_time_trials.rst`) takes 20 minutes less on the same
-  placement and is taken into the flow after release 1.0.
+  placement and is in the flow since the commit after release 1.0, so `make signoff` now builds a tree that differs from the one measured above (run r10 took it through global routing, not further).
 - The vertical colour leak of the resampler (design review S1); 89,606 cells against the planned 50,000; CI at 43
   minutes on the last landing against an aim of 20; mutant 28, which only moves a synchronizer's latency.
 
