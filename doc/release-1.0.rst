@@ -23,19 +23,17 @@ Hand-off views
 ``make SIGNOFF_STAGE=first handoff-check-bad`` shows every read-back failing on a damaged view. The integration notes
 describe each view and its limits.
 
-==============================  ==================================================================================
-file                            content
-==============================  ==================================================================================
-``rmsc.gds``                    layout with fill; the SRAMs are empty cells, since the kit's macros have no layout
-``rmsc.lef``                    outline, signal pins, M8 and M9 supply straps as pins, M1 to M7 obstructed
-``rmsc_slow.lib``,              timing model of the ports in the functional mode, slow and fast corner
-``rmsc_fast.lib``
-``rmsc.v``, ``rmsc_physical.v`` netlist without and with the physical-only cells
-``rmsc_slow.spef``,             parasitics of the released database (one extraction, since the kit has one RC
-``rmsc_fast.spef``              corner)
-``rmsc_<mode>_<corner>.sdc``    standalone constraints of each mode at each corner, with the port budgets written out
-``sdc_derivation.txt``          every value written into those SDC files, with its reference register
-==============================  ==================================================================================
+==================================  ====================================================================================
+file                                content
+==================================  ====================================================================================
+``rmsc.gds``                        layout with fill; the SRAMs are empty cells, since the kit's macros have no layout
+``rmsc.lef``                        outline, signal pins, M8 and M9 supply straps as pins, M1 to M7 obstructed
+``rmsc_<corner>.lib``               timing model of the ports in the functional mode, slow and fast corner
+``rmsc.v``, ``rmsc_physical.v``     netlist without and with the physical-only cells
+``rmsc_<corner>.spef``              parasitics of the released database, slow and fast (one extraction, one RC corner)
+``rmsc_<mode>_<corner>.sdc``        standalone constraints of each mode at each corner, with the port budgets written out
+``sdc_derivation.txt``              every value written into those SDC files, with its reference register
+==================================  ====================================================================================
 
 Known limitations
 -----------------
