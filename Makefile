@@ -68,6 +68,7 @@ INPUTS_route_first := flow/route_first.tcl $(COMMON_TCL)
 INPUTS_route := flow/route_steps.tcl $(COMMON_TCL)
 INPUTS_fill := flow/fill.tcl $(COMMON_TCL)
 INPUTS_extract := flow/extract.tcl $(COMMON_TCL)
+INPUTS_eco_swap := flow/eco_swap.tcl $(COMMON_TCL)
 INPUTS_eco := flow/eco.tcl flow/eco_route.tcl flow/route_layers.tcl $(COMMON_TCL) $(SDC_FILES)
 INPUTS_gds := scripts/write_netlist.tcl
 INPUTS_final_timing := flow/final_timing.tcl $(COMMON_TCL) $(SDC_FILES)
@@ -239,6 +240,25 @@ ECO_UNWIRE_PINS := $(RUN_DIR)/eco_unwire_pins.txt
 .PHONY: eco-route-attempt
 eco-route-attempt:
 	$(call run_stage,eco_route,env ECO_UNWIRE_PINS=$(ECO_UNWIRE_PINS) openroad -exit flow/eco_route.tcl)
+
+# Threshold-flavour ECO without routing: build/rmsc/NAME_swap.odb is NAME.odb with the swaps of
+# flow/eco_swaps/NAME.txt, each to a master of the same layout (SIGNOFF_STAGE=NAME_swap judges it)
+$(BUILD_DIR)/%_swap.odb: $(BUILD_DIR)/%.odb flow/eco_swaps/%.txt $(STAMP_DIR)/eco_swap.sha256
+	$(call run_stage,eco_swap_$*,env ECO_IN=$< ECO_SWAPS=flow/eco_swaps/$*.txt ECO_OUT=$@ openroad -exit flow/eco_swap.tcl)
+	@grep "^eco_swap:" $(LOG_DIR)/eco_swap_$*.log
+
+# The same stage on the sign-off database with a swap to another outline, and one to other pins, must stop
+.PHONY: eco-swap-bad
+eco-swap-bad: $(FINAL_DB)
+	@mkdir -p $(LOG_DIR)
+	@for case in outline pins; do \
+	  if env ECO_IN=$(FINAL_DB) ECO_SWAPS=tests/cases/eco_swap_bad/$$case.txt ECO_OUT=$(RUN_DIR)/eco_swap_bad.odb \
+	    openroad -exit flow/eco_swap.tcl > $(LOG_DIR)/eco_swap_bad_$$case.log 2>&1; then \
+	    echo "eco_swap accepted the bad case $$case"; exit 1; \
+	  fi; \
+	  grep -q "differ in" $(LOG_DIR)/eco_swap_bad_$$case.log || { tail -5 $(LOG_DIR)/eco_swap_bad_$$case.log; exit 1; }; \
+	  grep "^Error" $(LOG_DIR)/eco_swap_bad_$$case.log; \
+	done
 
 # Netlist for simulation, and the GDS streamed with the platform's layer map; the SRAMs have no layout, so their
 # cells stay empty
