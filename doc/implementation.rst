@@ -113,3 +113,13 @@ corners on those parasitics (no pin swaps, no buffer removal). Each legalizes it
 other cell locked and deletes the wires of each net whose pins changed. A last session routes those nets again and
 fills. ``SIGNOFF_STAGE=eco`` makes the final views, the timing reports and sign-off take the ECO's database in place
 of the routed one.
+
+An ECO that adds cells needs detailed routing again, and on this design the router's incremental first pass visits
+every tile of the die (run r09), which costs more than an hour. A timing miss that a threshold flavour can mend is
+therefore fixed without routing: ``flow/eco_swap.tcl`` gives each cell of a list (``flow/eco_swaps/NAME.txt``, one
+line a cell with its old and new master and the reason) the other flavour's master, after checking that the two have
+the same outline, pin shapes and routing-layer obstructions, since ASAP7's LVT and SLVT cells differ only in their
+threshold implant. ``make build/rmsc/NAME_swap.odb`` writes the database and its DEF, and ``SIGNOFF_STAGE=NAME_swap``
+judges it. ``make eco-swap-bad`` runs the script on a swap to another outline and on one to other pins, and it stops on
+both. In run r12 one pixel-tree leaf buffer went to SLVT, which clocks its nine registers earlier and mended a
+-0.14 ps hold miss on a scan input (``flow/eco_swaps/r12.txt``).

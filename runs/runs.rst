@@ -137,6 +137,19 @@ routing.
      - 89,606 / 102,772 after global routing; r11b: 4,892 hold cells against 7,481
      - 336.6 x 168.3 um, 54.3% placed
 
+   * - r12
+     - ad27ba7 (tree, global routing, r11b), 206241c (router, fill, sign-off), c02e24f (ECO); r12b: 206241c
+     - r11b's global route routed pass by pass to the end of the router's second pass, with fill, a whole sign-off
+       run on it (stage ``r12``), and a routing-free ECO (one clock buffer to SLVT, stage ``r12_swap``) with
+       sign-off's timing checks on it; r12b: global placement without timing-driven iterations, to the tree stage
+     - +9.5 (sign-off, slow corner, func and bist); r12b: -137.5 after the tree's repair
+     - 0
+     - -0.14 (r12, fast corner, one scan input); +0.04 after the ECO
+     - 0
+     - 4,995 router markers after the second pass; 4,023 by sign-off's routing check, 110 DRC, 1,208 LVS shorts
+     - 89,606 / 100,300 placed with the tree and repair cells (4,892 hold cells)
+     - 336.6 x 168.3 um, 54.3% placed
+
 Stage times
 -----------
 
@@ -161,7 +174,10 @@ first pass                                                start was killed at 90
 fill on the first pass                                                                    335 s, 3.2 GB
 router pass by pass                                                                       r11: set-up 471 s, pass 0
                                                                                           4,275 s, pass 1 7,374 s;
-                                                                                          12,125 s and 41.6 GB in all
+                                                                                          12,125 s and 41.6 GB in all;
+                                                                                          r12: set-up 414 s, pass 0
+                                                                                          4,071 s, pass 1 6,059 s;
+                                                                                          10,549 s and 41.2 GB in all
 rest of the router                                        1,868 s, 40.3 GB (stopped on
                                                           DRT-1231); 4,641 s, 40.5 GB
                                                           for another whole pass, then
@@ -178,5 +194,6 @@ RTL freeze: commit a87fefd. The RTL has not changed since; a change now needs a 
 failing test.
 
 Records: ``r01_trial_synthesis.rst``, ``r02_r04_placement.rst``, ``r05_r07_first_pass.rst``, ``r08_routed.rst``,
-``r09_rebuild.rst``, ``r10_flow_time_trials.rst``, ``r11_router_passes.rst``.
-Sign-off's own record of the last whole run's figures (r11) is ``signoff.csv``, written by ``signoff run --record``.
+``r09_rebuild.rst``, ``r10_flow_time_trials.rst``, ``r11_router_passes.rst``,
+``r12_current_flow_routed.rst``.
+Sign-off's own record of the last whole run's figures (r12) is ``signoff.csv``, written by ``signoff run --record``.
