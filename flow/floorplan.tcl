@@ -55,10 +55,14 @@ foreach {left right} $line_buffers {
   set x [expr {$x + $pair_width + $pair_gap}]
 }
 
-# Map SRAMs stacked at the east end, pins facing west to the estimator
+# Map SRAMs stacked at the east end, pins facing west to the estimator. The lower one stands a halo (in whole rows)
+# below the upper one: abutted, the upper macro's first pin (rd_out[0], 0.048 um above its south edge on M4) lies
+# 0.048 um from the lower macro's M4 obstruction, under the 0.072 um that wide M4 needs, and no route can mend that
+# (run r15's one router marker, "Metal Spacing" between u_map1.u_ram and u_map0.ram_rdata[0]).
 set map_x [expr {$core_right - $map_width}]
+set map_gap [expr {ceil($macro_halo / $row_height - 1e-9) * $row_height}]
 place_macro -macro_name [lindex $maps 0] -location "$map_x [expr {$lb_y + $map_height}]" -orientation R0
-place_macro -macro_name [lindex $maps 1] -location "$map_x $lb_y" -orientation R0
+place_macro -macro_name [lindex $maps 1] -location "$map_x [expr {$lb_y - $map_gap}]" -orientation R0
 
 # Rows cut around the macros, with taps and end caps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
