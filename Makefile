@@ -338,12 +338,16 @@ signoff: $(FINAL_GDS) $(FINAL_NETLIST)
 final-timing: $(FINAL_TIMING)
 	@python3 scripts/check_final_timing.py $(FINAL_TIMING)
 
-# The check on run r08's summary, with negative slack and no SRAM pin figures, must fail
+# The check on run r08's summary, with negative slack and no SRAM pin figures, must fail, and so must the check on run
+# r15's, whose hold miss of -0.028 ps was printed as -0.0
 final-timing-bad:
-	@if python3 scripts/check_final_timing.py tests/cases/final_timing_negative/summary.txt > $(LOG_DIR)/final_timing_bad.log; then \
-	  echo "the final timing check passed negative slack"; exit 1; \
-	fi
-	@grep -c "^FAIL" $(LOG_DIR)/final_timing_bad.log | sed 's/$$/ failures found in the bad summary/'
+	@mkdir -p $(LOG_DIR)
+	@for case in negative rounded; do \
+	  if python3 scripts/check_final_timing.py tests/cases/final_timing_$$case/summary.txt > $(LOG_DIR)/final_timing_bad_$$case.log; then \
+	    echo "the final timing check passed the bad summary $$case"; exit 1; \
+	  fi; \
+	  grep -c "^FAIL" $(LOG_DIR)/final_timing_bad_$$case.log | sed "s/$$/ failures found in the bad summary $$case/"; \
+	done
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth.v $(BUILD_DIR)/*.odb $(RUN_DIR)/logs $(RUN_DIR)/reports $(RUN_DIR)/stamps

@@ -35,11 +35,11 @@ report_worst_slack -max >> $report
 report_worst_slack -min >> $report
 report_clock_skew >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-puts [format "mode %-8s corner %-4s worst setup slack %8.1f ps  TNS %9.1f ps  worst hold slack %8.1f ps" $mode $corner \
+puts [format "mode %-8s corner %-4s worst setup slack %9.3f ps  TNS %9.3f ps  worst hold slack %9.3f ps" $mode $corner \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
   [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
-# SRAM pins
+# SRAM pins (three decimals: run r15's -0.028 ps hold miss printed as -0.0 with one)
 # Each macro's clock pin hangs on the register tree beside its collar, so every macro input's own slack is reported
 set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "direction == input"]
 proc worst_to {pins delay} {
@@ -58,6 +58,6 @@ proc worst_to {pins delay} {
 report_checks -to $sram_pins -path_delay max -format end -group_path_count 3 >> $report
 report_checks -to $sram_pins -path_delay min -format end -group_path_count 3 >> $report
 # A path end's slack is in the library's unit (ps), where the sta:: commands above give seconds
-puts [format "mode %-8s corner %-4s SRAM pins setup %8.1f ps  hold %8.1f ps" $mode $corner \
+puts [format "mode %-8s corner %-4s SRAM pins setup %9.3f ps  hold %9.3f ps" $mode $corner \
   [worst_to $sram_pins max] [worst_to $sram_pins min]]
 

@@ -31,7 +31,8 @@ for line in lines:
         failures.append(f"unparsed figure: {line}")
         continue
     seen[(kind, mode, corner)] = (setup, hold)
-    if setup < 0 or hold < 0:
+    # A figure printed with a minus sign is negative even where it rounds to zero (run r15: -0.0 for -0.028 ps)
+    if match.group(3).startswith("-") or match.group(4).startswith("-"):
         failures.append(f"{mode} {corner} {'SRAM pins' if kind == 'sram' else 'design'}: setup {setup} ps, hold {hold} ps")
 
 for kind in ("whole", "sram"):
