@@ -379,8 +379,12 @@ for {set index 0} {$index < [llength $stem]} {incr index} {
 puts "pix_rst_n: [llength $stem] nets from the port to the synchronizer branch kept as they are"
 
 # Slew and load of the split gates' enables, then setup, then hold at both corners with a small margin for extraction
+# Setup repair without pin swaps: the resizer's pin swap move does not respect a net's dont_touch and stops the stage
+# with ODB-0372 when it reaches a gate on the pix_rst_n stem above (run r16: "Attempt to disconnect iterm _155587_/B of
+# dont_touch net net10432"; the OpenROAD issue "repair_timing / SwapPinsMove violates dont_touch net protection and
+# crashes with ODB-0372"). Run r15's repair swapped no pins here or after global routing.
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

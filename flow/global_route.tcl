@@ -22,7 +22,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
+# Without pin swaps, for the pix_rst_n stem's dont_touch nets (flow/cts.tcl)
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
