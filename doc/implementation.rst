@@ -10,7 +10,7 @@ Floorplan
 The outline is a 2:1 rectangle of 336.6 x 168.3 um (56,650 um2), set at RTL freeze so that cells, taps and macros fill
 54% of the core at placement. The first placement at that size (run r07) gave 53.9%. The ten line-buffer SRAMs stand in
 one row along the north edge, in five pairs whose pin edges face a 12 um channel, and the two map SRAMs are stacked at
-the east end of the row. Logic fills the area below the row. Pins sit on their interface's edge.
+the east end of the row, 2.16 um apart (commit 843c56b; abutted up to run r15). Logic fills the area below the row. Pins sit on their interface's edge.
 
 =================  ======  ====================================================
 interface          edge    ports
@@ -98,7 +98,10 @@ Detailed routing runs on 12 threads, pinned, in one session from the global rout
 net of the die again. At about 19,000 markers after the first pass, spread over the whole logic area, each of those
 took as long as the first (73 minutes or more), mostly on nets without a marker. The stage therefore runs the passes
 one at a time (``detailed_route -single_step_dr`` and ``drt::step_dr``): the stock first pass, and then the stock
-table's passes 3 to 64, which rip up the nets at markers only. It logs each pass's time and markers. With
+table's passes 3 to 64, which rip up the nets at markers only. It logs each pass's time and markers. In run r15 the
+whole schedule ran in 81 minutes at 42.9 GB: pass 0 left 19,744 markers (21 minutes), pass 1 4,995 (34 minutes), pass
+2 78 (19 minutes), pass 3 two, and the remaining passes took seconds each on the one marker that no route could mend
+(between the abutted map SRAMs, since moved apart by the floorplan). With
 ``ROUTE_BUDGET_S`` set, no pass starts after that many seconds, and the database is written with the markers left and
 the stage failed. The router keeps its markers in memory only. ``make route-continue`` goes on from a routed database
 that a budget left with markers (``ROUTE_IN``, the previous run's marker report in ``ROUTE_MARKERS``, the next entry in
@@ -126,5 +129,5 @@ line a cell with its old and new master and the reason) the other flavour's mast
 the same outline, pin shapes and routing-layer obstructions, since ASAP7's LVT and SLVT cells differ only in their
 threshold implant. ``make build/rmsc/NAME_swap.odb`` writes the database and its DEF, and ``SIGNOFF_STAGE=NAME_swap``
 judges it. ``make eco-swap-bad`` runs the script on a swap to another outline and on one to other pins, and it stops on
-both. In run r12 one pixel-tree leaf buffer went to SLVT, which clocks its nine registers earlier and mended a
--0.14 ps hold miss on a scan input (``flow/eco_swaps/r12.txt``).
+both. In runs r12 and r15 the same pixel-tree leaf buffer went to SLVT, which clocks its nine registers earlier and
+mended a hold miss of -0.14 ps and -0.028 ps on a scan input (``flow/eco_swaps/r12.txt``, ``flow/eco_swaps/r15.txt``).

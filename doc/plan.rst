@@ -377,6 +377,7 @@ channel inside each pair                   12.00 um
 channel between ``u_lb9`` and the maps     12.00 um
 gap west of each pair                      16.94 um
 halo around every macro                    2.00 um
+gap between the two map SRAMs              2.16 um (the halo in whole rows; commit 843c56b, abutted up to run r15)
 south edge of the row                      81.84 um from the die's south edge
 north edge of the row                      165.84 um, 0.21 um below the core's edge
 =========================================  ==========================================
@@ -403,6 +404,10 @@ macro       orientation  x (um)  y (um)  pins face
 ``u_map1``  R0           326.06  81.84   west
 ``u_map0``  R0           326.06  123.84  west
 ==========  ===========  ======  ======  =========
+
+From commit 843c56b the lower map SRAM, ``u_map1``, stands at y = 79.68 um, 2.16 um below ``u_map0``. Abutted, the
+upper macro's first pin (``rd_out[0]``, an M4 rectangle 0.048 um above its south edge) lay 0.048 um from the lower
+macro's M4 obstruction, where wide M4 needs 0.072 um; it was the one marker that run r15's router left.
 
 Placement has no regions or fences, so the timing-driven placer decides where each unit goes. Synthesis flattens the
 design and renames most cells, and the table below counts only the cells that keep their unit's name, mostly registers

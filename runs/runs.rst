@@ -173,6 +173,19 @@ routing.
      - 89,606 / 100,253 after global routing, as r11b
      - 336.6 x 168.3 um
 
+   * - r15
+     - 0bf85e5 (``r15_whole_build.rst``)
+     - ``make signoff`` whole from an empty build folder: the router to its schedule's end, fill, sign-off
+     - +10.1 (sign-off, slow corner)
+     - 0
+     - -0.028 (sign-off, fast corner, shift and capture, the scan input of ``lb_rdata[459]``); +0.13 after the
+       routing-free ECO (stage ``r15_swap``, commit 2ad2904: SIGNOFF OPEN, 27 passed, routing open)
+     - 0
+     - 1 router marker after 63 passes (M4 spacing between the stacked map SRAMs), the same one by sign-off's
+       routing check; DRC and LVS clean
+     - 89,606 / 100,253 after global routing
+     - 336.6 x 168.3 um
+
 Stage times
 -----------
 
@@ -223,7 +236,14 @@ global routing. The new machine ran each stage two to four times faster than r09
 global placement 826 s against 1,428 s, the tree stage 689 s against 3,222 s, global routing 655 s against 1,838 s;
 hold passes 47 to 146 s, peak 4.8 GB). The router did not run on it in this session.
 
+Run r15 ran ``make signoff`` whole at commit 0bf85e5 from an empty build folder on the same machine, 17:31 to
+20:27 UTC (2 h 55 min): synthesis 182 s, global placement 838 s, placement 108 s, the tree stage 688 s and 40 to 83 s
+a hold pass, global routing 698 s and 92 to 156 s a hold pass (56 minutes to here, the same figures as r14), the router
+4,870 s at 42.9 GB (set-up 138 s, pass 0 1,286 s, pass 1 2,052 s, pass 2 1,124 s, pass 3 109 s, then 59 passes of
+seconds each), fill 156 s, GDS 15 s, netlist 4 s, and sign-off with our own checks beside it 38 minutes (its routing
+check alone 8 minutes after the rest had ended).
+
 Records: ``r01_trial_synthesis.rst``, ``r02_r04_placement.rst``, ``r05_r07_first_pass.rst``, ``r08_routed.rst``,
 ``r09_rebuild.rst``, ``r10_flow_time_trials.rst``, ``r11_router_passes.rst``,
-``r12_current_flow_routed.rst``, ``r13_router_continuation.rst``.
-Sign-off's own record of the last whole run's figures (r12) is ``signoff.csv``, written by ``signoff run --record``.
+``r12_current_flow_routed.rst``, ``r13_router_continuation.rst``, ``r15_whole_build.rst``.
+Sign-off's own record of the last whole run's figures (r15 after its ECO, stage ``r15_swap``) is ``signoff.csv``, written by ``signoff run --record``.

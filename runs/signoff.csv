@@ -8,11 +8,11 @@ rmsc,core_area_um2,54454.4
 rmsc,die_area_um2,56649.8
 rmsc,excepted_endpoints,1508
 rmsc,exceptions,28
-rmsc,hold_slack_ns,-0.00014
+rmsc,hold_slack_ns,0.000133
 rmsc,max_delays_ns,10.8889
 rmsc,period_ns,0.88888
-rmsc,power_mw,115.719
-rmsc,setup_slack_ns,0.00948
+rmsc,power_mw,115.709
+rmsc,setup_slack_ns,0.010133
 rmsc,synth_cells,89594
 rmsc,timed_endpoints,143806
-rmsc,wire_length_um,716148
+rmsc,wire_length_um,715727
