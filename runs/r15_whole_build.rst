@@ -123,8 +123,8 @@ Time
 ----
 
 ``make signoff`` whole, from an empty build folder: 56 minutes to global routing with its mode passes, 81 minutes of
-detailed routing, 3 minutes of fill, GDS and netlist, and 38 minutes of sign-off with our own checks beside it (19:48 to 20:26), in
-all 2 h 55 min against the 6 hours that the closure issue aims at.
+detailed routing, 3 minutes of fill, GDS and netlist, and 38 minutes of sign-off with our own checks beside it (19:48
+to 20:26), in all 2 h 55 min against an aim of 6 hours.
 
 Threshold-flavour ECO and sign-off on it (stage r15_swap)
 ---------------------------------------------------------

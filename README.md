@@ -15,12 +15,15 @@ the north edge in five facing pairs, with the two map SRAMs stacked at its east 
 below it.
 
 **Status: not signed off.** Run r15 ran `make signoff` whole from an empty build folder at commit 0bf85e5 in 2 h 55
-min; the detailed router ran its whole schedule in 81 minutes and left one marker, and sign-off passed everything else
-on the ECO's database but for what that marker is: SIGNOFF OPEN, 27 checks passed and routing open on its pending row. The marker is an M4 spacing between
+min; the detailed router ran its whole schedule in 81 minutes and left one marker, and the whole sign-off run on the
+ECO's database passed every check but routing: SIGNOFF OPEN, 27 checks passed and routing open on its pending row. The
+marker is an M4 spacing between
 the first pin of the upper map SRAM and the obstruction of the lower one, which the floorplan abutted; no route can
 mend it. Its fix, a halo between the two map SRAMs (commit 843c56b), changes the floorplan and so every later stage,
-and it has not yet been built through routing and sign-off: its build (run r17, on run r16's placement) had
-reached detailed routing when this was written. Release 1.3 (tag `v1.3`,
+and its build (run r17, commit 7f0f1de on run r16's placement) routed with no marker. Sign-off on it had passed
+LVS, DRC and the electrical rules and failed slack on two hold misses of up to -0.63 ps at the fast corner when this
+landed, with routing and clocks still running; the routing-free swap of their capture leaf (`flow/eco_swaps/r17.txt`)
+makes our routed timing report pass, and sign-off has not run on it (`runs/r16_r17_map_halo.rst`). Release 1.3 (tag `v1.3`,
 `doc/release-1.3.rst`) goes out from `r15_swap`. The RTL is frozen at commit a87fefd and the outline at 336.6 x 168.3
 um (56,650 um2).
 
@@ -99,8 +102,12 @@ Open (each in `signoff/pending` with its figure):
   lower map SRAM abutted it is 0.048 um from that macro's M4 obstruction, where wide M4 needs 0.072 um. Commit 843c56b
   places the lower map SRAM a halo (2.16 um) lower. That changes global placement everywhere: its first build (run
   r16) stopped in the tree stage on a resizer fault (a pin swap on the dont_touch `pix_rst_n` stem, ODB-0372), fixed
-  in commit 7f0f1de by repairing setup without pin swaps. Run r17 (7f0f1de on r16's placement) then met setup
-  and hold after the tree and global routing with no overflow, and its router had not ended when this was written.
+  in commit 7f0f1de by repairing setup without pin swaps. Run r17 (7f0f1de on r16's placement) routed with no
+  marker in five passes (85 minutes), with setup at +5.5 ps and hold missed by -0.43 ps (functional and BIST) and
+  -0.63 ps (shift and capture) at the fast corner on two registers of `u_window.g_word[7]`, which the swap stage
+  `r17_swap` closes in our routed timing report (worst hold +0.21 ps). Neither r17's sign-off run nor one on
+  `r17_swap` ended inside the session, so the floorplan fix has no sign-off verdict yet. Next: `make signoff` at
+  this commit from an empty build folder, then the swap stage and the whole sign-off run on its database.
 - The ECO stage that adds cells has not run on a routed database; the routing-free swap stage closes the one hold miss
   that routing leaves.
 - Placement at 54.3% against the 54% of the frozen outline; the outline stays as frozen.
@@ -130,7 +137,7 @@ the project's sign-off.
 | `make scan-shift`, `bist-netlist`, `bist-netlist-fault`, `four-state` | scan shift, memory BIST and four-state simulations |
 | `make power-compare`, `make power-sources` | workload against BIST power, and the bump feed points for sign-off |
 | `make handoff` | the hand-off views of the routed database in `build/handoff/`, each read back (`handoff-check-bad` shows each read-back failing on a damaged view) |
-| `make final-timing-bad`, `bench-bad`, `listed-misses-bad` | bad cases of the routed timing check, the testbench's own checks and the pending-list matching of our floorplan check |
+| `make final-timing-bad`, `bench-bad`, `listed-misses-bad` | bad cases of the routed timing check (run r08's summary with negative slack, run r15's with a miss printed as -0.0), the testbench's own checks and the pending-list matching of our floorplan check |
 | `make cases`, `make picture`, `make picture-routed` | test cases from the model, the placed and the routed layout pictures |
 
 `build/` may be a link to a folder outside the checkout; a stage is redone when the content of its inputs changes.
