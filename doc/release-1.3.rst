@@ -7,14 +7,15 @@ the end of its schedule, fill, and one clock buffer swapped to SLVT for the one 
 release 1.2 the router has finished: LVS finds no short or open, DRC no marker in a judged rule, and the router one
 marker where 1.2 had 4,995. The block is **not signed off**: that one marker, an M4 spacing between the two map SRAMs,
 which the floorplan abutted, stays, and sign-off's verdict on this database is SIGNOFF OPEN (27 checks passed, routing
-open on its pending row). Its fix (commit 843c56b) moves a macro and has not been built through routing and sign-off
-(run record "Runs r16 and r17: the map SRAMs a halo apart").
+open on its pending row). Its fix (commit 843c56b) moves a macro; its build (run r17) routed with no marker and has no
+sign-off verdict yet (run record "Runs r16 and r17: the map SRAMs a halo apart").
 
 =====================  ==========================================================================================
 item                   value
 =====================  ==========================================================================================
 RTL                    frozen at commit a87fefd
-flow and constraints   commit 0bf85e5 for the whole build (run r15), 2ad2904 for the ECO's swap list
+flow and constraints   commit 0bf85e5 for the whole build (run r15), 2ad2904 for the ECO's swap list; the release
+                       commit's flow moves the lower map SRAM (843c56b) and repairs setup without pin swaps (7f0f1de)
 database               run r15 with fill and the threshold-flavour ECO (``build/rmsc/r15_swap.odb``, made by
                        ``make build/rmsc/r15_swap.odb`` from ``r15.odb``, a copy of r15's ``final.odb``)
 outline                336.6 x 168.3 um, 56,650 um2
@@ -65,7 +66,7 @@ Pending list
 
 The rows of ``signoff/pending`` at this release, each in short; the file gives every figure in full.
 
-- ``rmsc:routing``: run r15: one M4 spacing marker between the abutted map SRAMs (u_map0 pin rd_out[0] against u_map1's obstruction); the fix of commit 843c56b is not yet built through routing.
+- ``rmsc:routing``: run r15: one M4 spacing marker between the abutted map SRAMs (u_map0 pin rd_out[0] against u_map1's obstruction); the fix of commit 843c56b routed with no marker in run r17, which has no sign-off verdict yet.
 - ``hold_shift_gated``: the shift mode's hold pass does not see registers behind clock gates (scan_en held at 1); their shift hold is repaired in the flow's SDC.
 - ``colour_leak``: the vertical resampling filter leaks up to three quarters of the neighbouring colour on coloured edges (design review S1).
 - ``cell_count``: 89,606 synthesized cells against 50,000 planned, inside the locked 100,000.
@@ -76,5 +77,5 @@ The rows of ``signoff/pending`` at this release, each in short; the file gives e
 - ``mutant_105``: the mutant that drops read_tail from the line buffer's readable term survives and is equivalent in functional operation.
 - ``pixel_tree_skew``: the pixel tree spreads its registers over 92.8 ps at the slow corner; sign-off's clock check passes.
 - ``floorplan_utilization``: 54.3% of the core at placement against the 54% from which the outline was frozen.
-- ``flow_unbuilt``: the floorplan of commit 843c56b has not been built through routing and sign-off.
+- ``flow_unbuilt``: the flow at the release commit has not run whole from an empty build folder through sign-off; run r17 (the map SRAM halo) routed clean, with two hold misses that a listed swap closes in our timing report.
 - ``gate_copy_hold``: hold cells on transfers between clock gate copies; the tree builder balances the copies' branches coarsely.
