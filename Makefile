@@ -19,8 +19,8 @@ STAMP_DIR := $(RUN_DIR)/stamps
 LIB_DIR := $(RUN_DIR)/lib
 
 # The routed database that the final views, the final timing and sign-off take: the database as detailed routing
-# left it (final), or with SIGNOFF_STAGE=eco the timing ECO's. The ECO stage has run only as a trial on a globally
-# routed database so far, so the default is the routed database.
+# and fill left it, with the routing-free hold ECO's swaps (final), or with SIGNOFF_STAGE=eco the timing ECO that
+# adds cells and routes them. That ECO stage has run only as a trial on a globally routed database so far.
 SIGNOFF_STAGE ?= final
 FINAL_DB := $(BUILD_DIR)/$(SIGNOFF_STAGE).odb
 FINAL_DEF := $(BUILD_DIR)/$(SIGNOFF_STAGE).def
@@ -68,7 +68,8 @@ INPUTS_route_first := flow/route_first.tcl $(COMMON_TCL)
 INPUTS_route := flow/route_steps.tcl $(COMMON_TCL)
 INPUTS_fill := flow/fill.tcl $(COMMON_TCL)
 INPUTS_extract := flow/extract.tcl $(COMMON_TCL)
-INPUTS_eco_swap := flow/eco_swap.tcl $(COMMON_TCL)
+INPUTS_eco_swap := flow/eco_swap.tcl flow/eco_common.tcl $(COMMON_TCL)
+INPUTS_eco_hold := flow/eco_hold.tcl flow/eco_common.tcl $(COMMON_TCL) $(SDC_FILES)
 INPUTS_eco := flow/eco.tcl flow/eco_route.tcl flow/route_layers.tcl $(COMMON_TCL) $(SDC_FILES)
 INPUTS_gds := scripts/write_netlist.tcl
 INPUTS_final_timing := flow/final_timing.tcl $(COMMON_TCL) $(SDC_FILES)
@@ -235,10 +236,31 @@ route-continue-bad: $(BUILD_DIR)/global_route.odb
 	  || { tail -5 $(LOG_DIR)/route_continue_bad_report.log; exit 1; }
 	@grep "^Error" $(LOG_DIR)/route_continue_bad_report.log
 
-# Fill on the routed database (final), or on the router's first pass for sign-off while the rest of the router has
+# Fill on the routed database (filled), or on the router's first pass for sign-off while the rest of the router has
 # not run (first)
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/routed.odb $(STAMP_DIR)/fill.sha256
-	$(call run_stage,fill,env FILL_IN=$< FILL_STAGE=final openroad -exit flow/fill.tcl)
+$(BUILD_DIR)/filled.odb: $(BUILD_DIR)/routed.odb $(STAMP_DIR)/fill.sha256
+	$(call run_stage,fill,env FILL_IN=$< FILL_STAGE=filled openroad -exit flow/fill.tcl)
+
+$(RUN_DIR)/filled.spef: $(BUILD_DIR)/filled.odb $(STAMP_DIR)/extract.sha256
+	$(call run_stage,extract_filled,env DB=$< SPEF=$@ openroad -exit flow/extract.tcl)
+
+# The routing-free hold ECO on the filled database, one session a mode on a working copy, gives the database final:
+# threshold-flavour swaps between masters of the same layout for the endpoints that routing left under the hold
+# margin (flow/eco_hold.tcl), each kept only where it cuts the mode's hold deficit and keeps its setup. Its swaps
+# and what is left under the margin are in the reports eco_hold_MODE.txt.
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/filled.odb $(RUN_DIR)/filled.spef $(STAMP_DIR)/eco_hold.sha256
+	@cp $(BUILD_DIR)/filled.odb $(BUILD_DIR)/final_work.odb
+	$(call run_stage,eco_hold_func,env ECO_DB=$(BUILD_DIR)/final_work.odb SPEF=$(RUN_DIR)/filled.spef MODE=func \
+	  openroad -exit flow/eco_hold.tcl)
+	$(call run_stage,eco_hold_bist,env ECO_DB=$(BUILD_DIR)/final_work.odb SPEF=$(RUN_DIR)/filled.spef MODE=bist \
+	  openroad -exit flow/eco_hold.tcl)
+	$(call run_stage,eco_hold_shift,env ECO_DB=$(BUILD_DIR)/final_work.odb SPEF=$(RUN_DIR)/filled.spef MODE=shift \
+	  openroad -exit flow/eco_hold.tcl)
+	$(call run_stage,eco_hold_capture,env ECO_DB=$(BUILD_DIR)/final_work.odb SPEF=$(RUN_DIR)/filled.spef MODE=capture \
+	  ECO_DEF=$(BUILD_DIR)/final_work.def openroad -exit flow/eco_hold.tcl)
+	@grep -h "^# eco_hold: " $(MODES:%=$(REPORT_DIR)/eco_hold_%.txt)
+	@mv $(BUILD_DIR)/final_work.def $(BUILD_DIR)/final.def
+	@mv $(BUILD_DIR)/final_work.odb $@
 
 $(BUILD_DIR)/first.odb: $(BUILD_DIR)/routed_first.odb $(STAMP_DIR)/fill.sha256
 	$(call run_stage,first_fill,env FILL_IN=$< FILL_STAGE=first openroad -exit flow/fill.tcl)

@@ -8,31 +8,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set report $run_dir/reports/[file rootname [file tail $::env(ECO_OUT)]]_swaps.txt
 
-# Pin shapes of a master as a sorted list of layer and box per pin
-proc pin_shapes {master} {
-  set shapes {}
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  return [lsort $shapes]
-}
-# Obstructions on routing and cut layers; the threshold implant layers (LVTN, SLVTP and so on) differ by design
-proc obstruction_shapes {master} {
-  set shapes {}
-  foreach box [$master getObstructions] {
-    set layer [$box getTechLayer]
-    if {$layer eq "NULL"} {
-      error "eco_swap: an obstruction of [$master getName] has no layer"
-    }
-    if {[$layer getType] ni {ROUTING CUT}} continue
-    lappend shapes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  return [lsort $shapes]
-}
+source flow/eco_common.tcl
 
 set channel [open $::env(ECO_SWAPS)]
 set lines [split [read $channel] "\n"]
@@ -59,14 +35,9 @@ foreach line $lines {
   if {$target eq "NULL"} {
     error "eco_swap: no master $new"
   }
-  if {[$master getWidth] != [$target getWidth] || [$master getHeight] != [$target getHeight]} {
-    error "eco_swap: $old and $new differ in outline"
-  }
-  if {[pin_shapes $master] ne [pin_shapes $target]} {
-    error "eco_swap: $old and $new differ in their pin shapes"
-  }
-  if {[obstruction_shapes $master] ne [obstruction_shapes $target]} {
-    error "eco_swap: $old and $new differ in their obstructions"
+  set difference [layout_difference $master $target]
+  if {$difference ne ""} {
+    error "eco_swap: $old and $new $difference"
   }
   if {![$inst swapMaster $target]} {
     error "eco_swap: swapMaster failed on $name"

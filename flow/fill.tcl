@@ -1,4 +1,4 @@
-# Fill and checks on a routed database: FILL_IN, written as FILL_STAGE (final, or first for the router's first pass)
+# Fill and checks on a routed database: FILL_IN, written as FILL_STAGE (filled, or first for the router's first pass)
 source flow/setup.tcl
 read_db $::env(FILL_IN)
 set stage $::env(FILL_STAGE)
