@@ -94,6 +94,69 @@ detailed_placement
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
 
+# Registers clustered onto a far leaf
+# The tree builder's sink clustering can give a register to a leaf buffer far from it while a sibling leaf of the
+# same parent net lies among that register's neighbours (run r17: u_in_stream.word_data[5] and [6] on a leaf of the
+# word gate's copy 1, 72 um away, against 40 um to its sibling; the routed net gave them 62.3 ps of clock slew at the
+# typical corner against 60, the only two over the limit). A register that is more than far_sink_um from its leaf
+# buffer (Manhattan, centre to centre) moves to the nearest sibling leaf if that one is at most three quarters as far.
+# On run r17's tree this moves seven registers: the two above, u_line_buffer.pending_data[4] and [5] (72 um against
+# 40, the same pattern on the pending gate's copy 1), lb_rdata[447] (47 against 19 um) and two on a disparity gate
+# copy (43 against 17 um).
+set far_sink_um 40.0
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+proc distance {a b} {
+  lassign [centre $a] ax ay
+  lassign [centre $b] bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+set regrouped {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set leaf [$driver getInst]
+  if {![string match clkbuf_* [$leaf getName]]} continue
+  set leaf_input [$leaf findITerm A]
+  if {$leaf_input eq "NULL" || [$leaf_input getNet] eq "NULL"} continue
+  set siblings {}
+  foreach iterm [[$leaf_input getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && $inst ne $leaf && [string match clkbuf_* [$inst getName]]} {
+      lappend siblings $inst
+    }
+  }
+  if {[llength $siblings] == 0} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set register [$iterm getInst]
+    if {![regexp {^(SDF|DFF|ASYNC)} [[$register getMaster] getName]]} continue
+    set own [distance $register $leaf]
+    if {$own <= $far_sink_um} continue
+    set best ""
+    foreach sibling $siblings {
+      set d [distance $register $sibling]
+      if {$best eq "" || $d < $best_distance} {
+        set best $sibling
+        set best_distance $d
+      }
+    }
+    if {$best_distance >= 0.75 * $own} continue
+    set target [[$best findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $target
+    lappend regrouped [format "%s from %s (%.1f um) to %s (%.1f um)" [$register getName] [$leaf getName] $own \
+      [$best getName] $best_distance]
+  }
+}
+puts "Registers moved to a nearer sibling leaf: [llength $regrouped]"
+foreach line $regrouped {
+  puts "  $line"
+}
+
 # Registers on a net above the leaves
 # The tree builder can leave a register or two on a net that also drives leaf buffers across the die (run r08: two
 # port registers on a level-5 net, 85 ps of clock slew at the typical corner against 60). Each such group gets a
