@@ -58,8 +58,12 @@ builder would put them on a macro tree of their own, and each SRAM then gets a `
 from its collar registers' leaf net or from one of the two nets above it, whichever puts the pin nearest 80 ps ahead
 of the collar. ``build/rmsc/reports/sram_clock.txt`` gives the lead that each SRAM got.
 
-After the tree is built, a register that the builder left on a net above the leaves, beside leaf buffers, gets a leaf
-buffer of its own, because such a net spans much of the die and its far sinks see a slow edge. The chains are then
+After the tree is built, a register that the builder's sink clustering gave to a leaf buffer more than 40 um away
+moves to the nearest sibling leaf of the same parent net, if that one is at most three quarters as far (commit
+72b0520). In run r17 two registers of the word gate's copy 1 sat 72 um from their leaf and 40 um from its sibling, and
+the routed net gave them 62.3 ps of clock slew at the typical corner against 60; a stronger driver did not mend it,
+since the wire sets the slew. A register that the builder left on a net above the leaves, beside leaf buffers, gets a
+leaf buffer of its own, because such a net spans much of the die and its far sinks see a slow edge. The chains are then
 reordered by clock leaf (``flow/scan_reorder.tcl``). Within every run of a chain on one clock, the flops are taken leaf
 net by leaf net, nearest first, with the chain's flops, latches, run ends and synchronizer pairs kept. A shift path
 between two flops on one leaf net needs no hold cell, while about half of those between leaf nets took one in run r09.
@@ -109,7 +113,8 @@ that a budget left with markers (``ROUTE_IN``, the previous run's marker report 
 DRT-1231 at their pins (runs r09 and r13), and runs one pass in rip-up mode INCR over the whole die to rebuild the
 marker list before the schedule goes on. In run r13 that pass took 81 minutes at 12 threads and left 12,196 markers
 against the 4,995 the database had, so a continuation buys one pass for the price of about two and the flow keeps
-the stage in one session. Fill (``flow/fill.tcl``) then gives ``final.odb``. The router's first pass alone
+the stage in one session. Fill (``flow/fill.tcl``) then gives ``filled.odb``, and the routing-free hold ECO below
+gives ``final.odb``. The router's first pass alone
 (``make route_first``) with the same fill gives ``first.odb``, which sign-off and the hand-off views can judge while the
 whole router has not run (``SIGNOFF_STAGE=first``). Fill uses the LVT and the SLVT fillers, since the placer fills
 beside each threshold flavour with its own; antenna checks run, though ASAP7's technology LEF has no antenna rules.
@@ -131,3 +136,15 @@ threshold implant. ``make build/rmsc/NAME_swap.odb`` writes the database and its
 judges it. ``make eco-swap-bad`` runs the script on a swap to another outline and on one to other pins, and it stops on
 both. In runs r12 and r15 the same pixel-tree leaf buffer went to SLVT, which clocks its nine registers earlier and
 mended a hold miss of -0.14 ps and -0.028 ps on a scan input (``flow/eco_swaps/r12.txt``, ``flow/eco_swaps/r15.txt``).
+
+Since commit 8e52cc4 the same kind of swap is a flow stage, chosen by the script and not by hand. Routing took 5 to
+10 ps of the 10 ps hold margin of repair on a few transfers between the register tree and the clock gate copies, and
+left a miss of under 1 ps at the fast corner in runs r12, r15 and r17. The parasitics of ``filled.odb`` are extracted
+once, and ``flow/eco_hold.tcl`` then runs one session a mode (func, bist, shift, capture) at both corners on a working
+copy. For each endpoint under 0.5 ps of hold it tries first the capturing register's clock buffer to SLVT (the
+register then captures earlier), then the SLVT cells on the data path from the endpoint back to LVT (the data then
+arrives later). A swap stays only if the mode's hold deficit, the sum of what its endpoints lack of 0.5 ps, falls and
+the mode's worst setup slack stays at 2 ps or above; otherwise it is undone. The swaps, in the list form of
+``flow/eco_swaps``, and the endpoints left under the margin go to ``build/flow/reports/eco_hold_MODE.txt``. The
+working copy becomes ``final.odb`` after the fourth session, and the routed timing report and sign-off then judge every
+mode at both corners. On run r17's database it chose the one swap that had been chosen by hand for it.

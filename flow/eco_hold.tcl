@@ -1,8 +1,9 @@
 # Routing-free hold ECO in one mode (MODE) at both corners, on the routed and filled database ECO_DB, written back in
 # place, with the parasitics that flow/extract.tcl took from it (SPEF). Each endpoint whose hold slack is below the
 # margin gets one threshold-flavour swap between masters of the same layout (flow/eco_common.tcl), so that no wire
-# changes: first the buffer that clocks the capturing register to SLVT (it then captures earlier), else the SLVT cell
-# nearest the endpoint on the data path to LVT (the data then arrives later). A swap stays only where it lowers the
+# changes: first the buffer that clocks the capturing register to SLVT (it then captures earlier), then the cells above
+# it on the clock path (clock gate copies and tree buffers), else the SLVT cells of the data path to LVT (the data
+# then arrives later). A swap stays only where it lowers the
 # mode's hold deficit (the sum of what each endpoint lacks of the margin) and keeps the mode's worst setup slack at or
 # above the floor, or where it was below the floor already, no lower than it was. The four mode sessions run one
 # after the other on the same database; the routed timing report and sign-off then judge every mode at both corners.
@@ -36,6 +37,9 @@ read_spef -corner fast $spef
 set margin 0.5
 set floor 2.0
 set rounds 4
+# Cells of the capture clock path tried, from the register's own leaf buffer back towards the root: a cell further up
+# clocks more registers earlier, so a swap there is kept only where the deficit over all endpoints still falls
+set clock_levels 6
 
 # Worst setup slack of the mode over both corners, in ps
 proc worst_setup {} {
@@ -63,6 +67,7 @@ proc hold_deficit {ends} {
   }
   return $deficit
 }
+# The worst hold slack under the margin, as text
 proc worst_hold {ends} {
   set worst ""
   dict for {name slack} $ends {
@@ -70,7 +75,10 @@ proc worst_hold {ends} {
       set worst $slack
     }
   }
-  return $worst
+  if {$worst eq ""} {
+    return "none under the margin"
+  }
+  return [format "%.3f ps" $worst]
 }
 
 # The swap target of an odb instance in the direction FROM -> TO (L or SL), or "" where there is none of the same
@@ -91,8 +99,8 @@ proc swap_target {inst from to} {
 proc is_iterm {pin} {
   return [string match "*_p_odb__dbITerm" $pin]
 }
-# Candidate swaps for one endpoint's worst hold path, best first: the capturing register's clock driver to SLVT,
-# then the data path's SLVT cells from the endpoint backwards to LVT. Each is a list of odb instance, old master, new
+# Candidate swaps for one endpoint's worst hold path, best first: the cells of the capturing register's clock path to
+# SLVT, from its leaf buffer up, then the data path's SLVT cells from the endpoint backwards to LVT. Each is a list of odb instance, old master, new
 # master and kind, taken from a path end that is read at once and not kept.
 proc candidates {name} {
   set found {}
@@ -108,13 +116,23 @@ proc candidates {name} {
   if {[is_iterm $end_pin]} {
     foreach iterm [[$end_pin getInst] getITerms] {
       if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+      # The clock path from the register's clock pin back towards the root, nearest cell first
       set net [$iterm getNet]
-      if {$net eq "NULL"} continue
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} continue
-      set target [swap_target [$driver getInst] L SL]
-      if {$target ne ""} {
-        lappend found [list [$driver getInst] [[$driver getInst] getMaster] $target clock]
+      for {set level 0} {$level < $::clock_levels && $net ne "NULL"} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        set target [swap_target $cell L SL]
+        if {$target ne ""} {
+          lappend found [list $cell [$cell getMaster] $target "clock level $level"]
+        }
+        set net NULL
+        foreach input [$cell getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
+            set net [$input getNet]
+            break
+          }
+        }
       }
     }
   }
@@ -144,7 +162,7 @@ proc swap {inst master} {
 
 set setup_start [worst_setup]
 set ends [hold_ends]
-set start_line [format "eco_hold: %s before: setup %.3f ps, hold %s ps, %d endpoints below the %.1f ps margin" $mode \
+set start_line [format "eco_hold: %s before: setup %.3f ps, hold %s, %d endpoints below the %.1f ps margin" $mode \
   $setup_start [worst_hold $ends] [dict size $ends] $margin]
 puts $start_line
 
@@ -186,7 +204,7 @@ for {set round 1} {$round <= $rounds && [dict size $ends] > 0} {incr round} {
 }
 
 set setup_end [worst_setup]
-set end_line [format "eco_hold: %s after: setup %.3f ps, hold %s ps, %d endpoints below the margin, %d swaps, %d rejected" \
+set end_line [format "eco_hold: %s after: setup %.3f ps, hold %s, %d endpoints below the margin, %d swaps, %d rejected" \
   $mode $setup_end [worst_hold $ends] [dict size $ends] [llength $swaps] $rejected]
 puts $end_line
 

@@ -129,7 +129,7 @@ the project's sign-off.
 |---|---|
 | `make ci` | the test command (`scripts/ci.sh`, independent steps side by side on pinned cores): model tests, four-state start and its bad case, latency and its bad case, sign-off of function (lock, design, bench, coverage, mutants), the flow through placement with placed timing, IR drop and the floorplan check, utilization, SLVT, scan and pending-list checks with their bad cases, the power comparison and its bad case, and `signoff run --early` on the placed database |
 | `make signoff` | the whole level to GDS, then `signoff run signoff/rmsc.toml` and our own checks on the routed design beside it: routed timing in every mode at both corners, SLVT, clock report, scan shift and BIST on the routed netlist with their bad cases, four-state (`scripts/signoff.sh`) |
-| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `final`, `eco` | flow stages, each with its database under `build/rmsc/`; `route` is the whole detailed router in one session, pass by pass (`ROUTE_BUDGET_S=N` or `ROUTE_PASSES=N` writes its database after N seconds or N passes and fails the stage), `final` adds fill (`final.odb`), writes the GDS and the netlist and reports routed timing in every mode at both corners, and `eco` is the timing ECO on the routed database; `route_first` is the router's first pass alone, filled as `first.odb` |
+| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `final`, `eco` | flow stages, each with its database under `build/rmsc/`; `route` is the whole detailed router in one session, pass by pass (`ROUTE_BUDGET_S=N` or `ROUTE_PASSES=N` writes its database after N seconds or N passes and fails the stage), `final` adds fill (`filled.odb`), runs the routing-free hold ECO on it (`flow/eco_hold.tcl`, one session a mode; `final.odb`, its swaps in `build/flow/reports/eco_hold_MODE.txt`), writes the GDS and the netlist and reports routed timing in every mode at both corners, and `eco` is the timing ECO that adds cells and routes them; `route_first` is the router's first pass alone, filled as `first.odb` |
 | `make route-continue`, `route-continue-bad` | the router continued on a routed database that a budget left with markers (`ROUTE_IN`, its marker report `ROUTE_MARKERS`, schedule entry `ROUTE_FROM`; run r13), and its two bad cases (a global route without wires, a missing marker report) |
 | `make signoff SIGNOFF_STAGE=first`, `SIGNOFF_STAGE=eco` | the same on the router's first pass with fill (`first.odb`, results in `build/signoff/rmsc_first/`) or on the timing ECO's database, in place of the routed one (`build/signoff/rmsc_final/`); any other name takes `build/rmsc/NAME.odb` as it lies, as runs r11 and r12 did with `r11` and `r12`, and `NAME_swap` is `NAME.odb` after the threshold-flavour swaps of `flow/eco_swaps/NAME.txt` (`flow/eco_swap.tcl`, no routing; `make eco-swap-bad` shows it stopping on a swap that would change the layout); `make handoff` and the pictures take the same variable |
 | `make timing`, `make ir` | placed timing in the four modes, static IR drop on the placed grid |
