@@ -8,10 +8,10 @@ disparity map. Configuration sits on an AHB-Lite slave at 533 MHz, and productio
 BIST under the block's own JTAG TAP at 100 MHz. The ISP carries two instances and gives each a stripe in turn.
 
 The outline is 336.6 by 168.3 um (56,650 um2), with the SRAMs in one row along the north edge and the logic below them.
-The block is not signed off. Unless a line says otherwise, the figures on this page come from run r15: the whole
-flow from an empty build folder, routed to the end of the detailed router's schedule, with one routing-free ECO swap
-(stage ``r15_swap``, the database of release 1.3), and from the whole sign-off run on that database. Its misses are
-listed in
+The block is signed off: run r18's database (stage ``final``, the database of release 1.4) gives SIGNOFF PASS. The
+power, IR drop and SDC figures on this page come from run r18 and its sign-off run; the other figures come from run
+r15 (the database of release 1.3, with the map SRAMs abutted) where a line names it, and have not been taken again
+from r18. Open items are listed in
 the block's front page (RMSC remosaic engine, section What is closed and what is open).
 
 Ports and budgets
@@ -230,15 +230,15 @@ and nothing else.
 The specification limits the static drop to 3% per rail at 1.25 times peak power. Static drop is linear in current, so
 this is 2.4% at peak. The limit covers the whole path from the supply to the cells, and the drop of the levels above
 the block, up to its bump feed points, adds to the block's own. Peak power is that of the remosaic workload, which our
-power comparison finds above concurrent BIST on all twelve SRAMs. Sign-off's power and IR checks of run r15 (inside the
-whole sign-off run on ``r15_swap``) measured 115.7 mW at the slow corner (45.5 mW of it in the SRAMs in run r12, whose
-power was the same to 0.1 mW), about 184 mA at 0.63 V. The drop was computed with ideal supplies at the bump feed points.
+power comparison finds above concurrent BIST on all twelve SRAMs. Sign-off's power and IR checks of run r18 (inside the
+whole sign-off run on its database) measured 115.9 mW at the slow corner (45.5 mW of it in the SRAMs), about 184 mA at
+0.63 V. The drop was computed with ideal supplies at the bump feed points.
 
 =====  ======================  ==================  ========================
-rail   block, run r15          limit at peak       left for the levels above
+rail   block, run r18          limit at peak       left for the levels above
 =====  ======================  ==================  ========================
-VDD    8.55 mV, 1.36%          15.1 mV, 2.4%       6.6 mV, 1.04%
-VSS    9.65 mV, 1.53%          15.1 mV, 2.4%       5.5 mV, 0.87%
+VDD    8.21 mV, 1.30%          15.1 mV, 2.4%       6.9 mV, 1.10%
+VSS    9.45 mV, 1.50%          15.1 mV, 2.4%       5.7 mV, 0.90%
 =====  ======================  ==================  ========================
 
 All three columns are at peak power. At 1.25 times peak each figure is 25% higher, and the shares stay the same. The
@@ -376,11 +376,11 @@ The block's own SDC counts every port budget from the mean clock arrival at the 
 of the sign-off tool that picks a reference register near the mean. The standalone SDC cannot call it, so each delay
 is written out as the budget plus that register's clock arrival with parasitics, late for ``-max`` and early for
 ``-min``: input delays add the arrival and output delays subtract it. The arrival differs by corner, hence one file a
-corner. For example, on the database of release 1.3 (run r15 after its ECO) in the functional mode at the slow corner the
-``pix_clk`` reference arrives at 417.2 ps early and 475.9 ps late, so the ``s_axis_*`` input delay is
-400 + 475.9 = 875.9 ps (max) and 0 + 417.2 ps (min), and the Bayer output delay is 578 - 475.9 = 102.1 ps (max). The
+corner. For example, on the database of release 1.4 (run r18) in the functional mode at the slow corner the
+``pix_clk`` reference arrives at 424.6 ps early and 486.9 ps late, so the ``s_axis_*`` input delay is
+400 + 486.9 = 886.9 ps (max) and 0 + 424.6 ps (min), and the Bayer output delay is 578 - 486.9 = 91.1 ps (max). The
 bound from ``pix_rst_n`` to the two handshake outputs ignores clock latency in the block's SDC and is rewritten the
-same way in the functional and BIST files, at 888.88 - 475.9 = 413.0 ps. ``build/handoff/sdc_derivation.txt`` lists every substituted value
+same way in the functional and BIST files, at 888.88 - 486.9 = 402.0 ps. ``build/handoff/sdc_derivation.txt`` lists every substituted value
 with its reference register. The numbers hold for the database they were written from, so the files are rebuilt with
 every new database.
 
@@ -400,4 +400,4 @@ pin is therefore an estimate.
 Power and IR drop rest on the specification's per-SRAM figures. Each 256x128 counts 4.0 mW in the workload, its
 Liberty power of 3.27 mW plus 0.73 mW. Each 256x32 counts its Liberty power, about 3.2 mW at full clock, which is more
 than the specification's 1.5 mW. The activity comes from a simulation without cell delays, so glitch power is left
-out. The power of run r15 (115.7 mW) and its drops (1.36% and 1.53%) are estimates for these reasons.
+out. The power of run r18 (115.9 mW) and its drops (1.30% and 1.50%) are estimates for these reasons.

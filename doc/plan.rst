@@ -564,6 +564,11 @@ close these trees, so the flow adds five steps around it, in this order.
    tree below it, while the gate's enable comes from a register at the leaves, and a gate over two thousand registers
    would leave its enable some 250 ps short. The gate's registers are bisected by place until each cluster holds at
    most 24, and each cluster gets a copy of the gate, an ``ICGx3`` in its middle.
+#. After the tree is built, a register more than 40 um from its leaf buffer moves to the nearest sibling leaf of the
+   same parent net if that one is at most three quarters as far. The builder's sink clustering had put two registers
+   of a gate copy 72 um from their leaf and 40 um from its sibling, and in run r17 the routed net gave them 62.3 ps of
+   clock slew at the typical corner against 60. In run r18 the rule moved seven registers, and no register clock pin
+   came out over 50 ps at the typical corner.
 #. After the tree is built, any register that the builder left on a net that also drives leaf buffers gets a
    ``BUFx4`` leaf buffer beside it. Such a net spans much of the die, and in run r08 two port registers on one saw
    85 ps of clock slew at the typical corner.

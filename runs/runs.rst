@@ -186,6 +186,30 @@ routing.
      - 89,606 / 100,253 after global routing
      - 336.6 x 168.3 um
 
+   * - r16, r17
+     - 843c56b, 7f0f1de (``r16_r17_map_halo.rst``)
+     - r16 stopped in the tree stage (ODB-0372); r17 routed, sign-off on ``r17_swap`` in the next session: SIGNOFF
+       FAIL, 26 passed, clocks failed on two clock pins at 62.3 ps at the typical corner (``r18_signoff.rst``)
+     - +5.5 (slow corner)
+     - 0
+     - -0.63 before the swap, +0.21 after (fast corner)
+     - 0
+     - no router marker in five passes; routing, DRC and LVS pass in sign-off
+     - 89,606 / 99,998 after global routing
+     - 336.6 x 168.3 um
+
+   * - r18
+     - 72b0520 to fill, 5983c0a for the hold ECO and sign-off (``r18_signoff.rst``)
+     - ``make signoff`` from an empty build folder to fill, then ``make signoff`` with the hold ECO stage: SIGNOFF
+       PASS, 28 passed
+     - +11.6 (sign-off, slow corner)
+     - 0
+     - -2.06 before the hold ECO; +0.59 after (sign-off, fast corner, shift and capture)
+     - 0
+     - no router marker in four passes; routing, DRC and LVS pass in sign-off
+     - 89,606 / 99,981 in global routing's last report
+     - 336.6 x 168.3 um
+
 Stage times
 -----------
 
@@ -243,7 +267,16 @@ a hold pass, global routing 698 s and 92 to 156 s a hold pass (56 minutes to her
 seconds each), fill 156 s, GDS 15 s, netlist 4 s, and sign-off with our own checks beside it 38 minutes (its routing
 check alone 8 minutes after the rest had ended).
 
+Run r18 ran ``make signoff`` from an empty build folder at commit 72b0520, 00:30 UTC to the filled database at 02:59
+(2 h 29 min): synthesis 212 s, global placement 959 s (beside a hold ECO trial and diagnostic sessions), placement
+144 s, the tree stage 797 s and 49 to 94 s a hold pass, global routing 760 s and 102 to 161 s a hold pass, the router
+4,990 s at 42.4 GB (set-up 155 s, pass 0 1,404 s, pass 1 2,139 s, pass 2 1,181 s, pass 3 100 s, no marker), fill
+160 s and extraction 43 s. ``make signoff`` at commit 5983c0a in the same folder then ran the hold ECO (four sessions,
+10.8 minutes), the GDS, the netlist and sign-off with our own checks, 03:24 to 04:14 UTC: SIGNOFF PASS, 28 passed,
+and our eleven steps passed.
+
 Records: ``r01_trial_synthesis.rst``, ``r02_r04_placement.rst``, ``r05_r07_first_pass.rst``, ``r08_routed.rst``,
 ``r09_rebuild.rst``, ``r10_flow_time_trials.rst``, ``r11_router_passes.rst``,
-``r12_current_flow_routed.rst``, ``r13_router_continuation.rst``, ``r15_whole_build.rst``.
-Sign-off's own record of the last whole run's figures (r15 after its ECO, stage ``r15_swap``) is ``signoff.csv``, written by ``signoff run --record``.
+``r12_current_flow_routed.rst``, ``r13_router_continuation.rst``, ``r15_whole_build.rst``,
+``r16_r17_map_halo.rst``, ``r18_signoff.rst`` (with ``r18_eco_hold.txt``, the hold ECO's swaps as the stage wrote them).
+Sign-off's own record of the last run's figures (r18, stage ``final``, SIGNOFF PASS) is ``signoff.csv``, written by ``signoff run --record``.

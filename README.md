@@ -8,54 +8,46 @@ scan, March C- memory BIST under a JTAG TAP, and AHB-Lite registers.
 
 ![Routed layout](doc/routed.png)
 
-The picture is run r15's routed database after its ECO (stage `r15_swap`: the whole flow of commit 0bf85e5 from an
-empty build folder, routed to the end of the router's schedule, filled, and one clock buffer swapped to SLVT), made by
-`make picture-routed SIGNOFF_STAGE=r15_swap` at commit 2ad2904 with the filler cells left out. The SRAM row runs along
-the north edge in five facing pairs, with the two map SRAMs stacked at its east end, and the logic fills the area
-below it.
+The picture is run r18's final database (stage `final`: routed, filled and after the routing-free hold ECO), made by
+`make picture-routed` at commit 5983c0a with the filler cells left out. The SRAM row runs along the north edge in five
+facing pairs, with the two map SRAMs stacked a halo apart at its east end, and the logic fills the area below it.
 
-**Status: not signed off.** Run r15 ran `make signoff` whole from an empty build folder at commit 0bf85e5 in 2 h 55
-min; the detailed router ran its whole schedule in 81 minutes and left one marker, and the whole sign-off run on the
-ECO's database passed every check but routing: SIGNOFF OPEN, 27 checks passed and routing open on its pending row. The
-marker is an M4 spacing between
-the first pin of the upper map SRAM and the obstruction of the lower one, which the floorplan abutted; no route can
-mend it. Its fix, a halo between the two map SRAMs (commit 843c56b), changes the floorplan and so every later stage,
-and its build (run r17, commit 7f0f1de on run r16's placement) routed with no marker. Sign-off on it had passed
-LVS, DRC and the electrical rules and failed slack on two hold misses of up to -0.63 ps at the fast corner when this
-landed, with routing and clocks still running; the routing-free swap of their capture leaf (`flow/eco_swaps/r17.txt`)
-makes our routed timing report pass, and sign-off has not run on it (`runs/r16_r17_map_halo.rst`). Release 1.3 (tag `v1.3`,
-`doc/release-1.3.rst`) goes out from `r15_swap`. The RTL is frozen at commit a87fefd and the outline at 336.6 x 168.3
-um (56,650 um2).
+**Status: signed off, SIGNOFF PASS for `rmsc` (run r18, commit 5983c0a).** `RECORD=1 make signoff` gave SIGNOFF PASS
+with 28 checks passed and our own eleven steps passed (`runs/r18_signoff.rst`). The database comes from two makes in
+one build folder: the stages up to fill ran from an empty build folder at commit 72b0520, and `make signoff` at
+5983c0a then ran the hold ECO, the GDS and netlist and sign-off, since the ECO's change came after routing; the stages
+up to fill have the same inputs at both commits. A single `make signoff` from an empty build folder at 5983c0a has not
+been run (pending row `flow_unbuilt`). Release 1.4 (tag `v1.4`, `doc/release-1.4.rst`) goes out from this database.
+The RTL is frozen at commit a87fefd and the outline at 336.6 x 168.3 um (56,650 um2).
 
 ## Targets and results
 
-Every figure below comes from run r15 (`runs/r15_whole_build.rst`) unless a row names another source: `RECORD=1 make
-signoff` from an empty build folder at commit 0bf85e5 (stage `final`, results in `build/signoff/rmsc_final/`), and the
-ECO of commit 2ad2904 on that database with the whole sign-off run and our own checks again (`RECORD=1 make
-SIGNOFF_STAGE=r15_swap signoff`, results in `build/signoff/rmsc_r15_swap/`, figures in `runs/signoff.csv`).
+Every figure below comes from run r18 (`runs/r18_signoff.rst`) unless a row names another source: `RECORD=1 make
+signoff` with the flow of commit 5983c0a (stage `final`, results in `build/signoff/rmsc_final/`, sign-off's figures in
+`runs/signoff.csv`).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| pixel clock, setup, every mode | 888.88 ps, slack not negative | met: worst +10.1 ps at the slow corner in the functional and BIST modes; +355.8 ps in capture, +411.9 ps in shift | sign-off `slack` on `r15_swap`, `make final-timing` |
-| hold, every mode | not negative | met: worst +0.13 ps at the fast corner (functional and BIST modes, an SRAM address pin); before the ECO, -0.028 ps on the scan input of `lb_rdata[459]` in shift and capture | sign-off `slack` on `r15_swap` and `final`, `make final-timing` |
-| SRAM pins | setup and hold met | worst over all SRAM inputs: setup +167.8 ps, hold +50.9 ps (slow); +445.0 ps and +0.13 ps (fast), functional and BIST modes; estimates | `make final-timing` on `r15_swap` |
-| clock trees | port registers within 5% or 30 ps of the mean arrival; clock-pin slew at most 60 ps (typical) | every item of sign-off's clock check passes in every mode and corner (32 of 32); mean insertion at the slow corner pix_clk 487.4 ps (spread 92.8 ps), fab_clk 498.8 ps, tck 495.0 ps, SRAM clock pins 567.1 ps | sign-off `clocks`, `make clock-report` |
+| pixel clock, setup, every mode | 888.88 ps, slack not negative | met: worst +11.6 ps at the slow corner in the functional and BIST modes; +348.1 ps in shift and capture | sign-off `slack`, `make final-timing` |
+| hold, every mode | not negative | met: worst +0.59 ps at the fast corner (shift and capture), +0.76 ps functional and BIST; before the hold ECO, -2.06 ps on `u_window.g_word[7]` registers | sign-off `slack`, `make final-timing`, `flow/eco_hold.tcl` |
+| SRAM pins | setup and hold met | worst over all SRAM inputs: setup +216.8 ps, hold +51.5 ps (slow); +468.6 ps and +7.2 ps (fast), functional and BIST modes; estimates | `make final-timing` |
+| clock trees | port registers within 5% or 30 ps of the mean arrival; clock-pin slew at most 60 ps (typical) | 32 of 32 items; clock-pin slew at most 36.1 ps (r17: 62.3 ps on two registers); pixel clock port skew 30.1 ps against 44.4 ps; mean insertion at the slow corner pix_clk 490.6 ps (spread 83.8 ps), fab_clk 496.9 ps, tck 498.3 ps, SRAM clock pins 531.6 ps | sign-off `clocks`, `make clock-report` |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | met in every mode and corner | sign-off `electrical` |
 | throughput, first to last output beat | at least 2.0 pixels a cycle | 2.0 | sign-off `goals` |
 | disparity latency | at most 12 cycles | 10 cycles | `scripts/check_latency.sh` (CI) |
-| static IR drop at the workload's power | at most 2.4% (3% at 1.25 times peak) | VDD 1.36% (8.6 mV), VSS 1.53% (9.7 mV), estimate; workload power 115.7 mW at the slow corner | sign-off `power`, `ir` |
+| static IR drop at the workload's power | at most 2.4% (3% at 1.25 times peak) | VDD 1.30% (8.2 mV), VSS 1.50% (9.5 mV), estimate; workload power 115.9 mW at the slow corner | sign-off `power`, `ir` |
 | SLVT share of cells | at most 32% | 5.6% of the routed cells | `make check-slvt` |
-| cells | 50,000 planned, 100,000 locked | 89,594 synthesized (sign-off's count; 89,606 by synthesis' own report), 100,253 after global routing with the tree, hold and repair cells | synthesis, global routing, sign-off `size` |
+| cells | 50,000 planned, 100,000 locked | 89,594 synthesized (sign-off's count; 89,606 by synthesis' own report), 99,981 in global routing's last cell report, with the tree, hold and repair cells | synthesis, global routing, sign-off `size` |
 | utilization at placement | 54% at RTL freeze | 54.3%, listed open | `scripts/check_floorplan.tcl` (r09; the same placement stages since) |
 | global routing | no overflow | 0 overflow | global routing |
-| detailed routing | no violation | 1 marker after the router's 63 passes (4,995 after pass 1, 78 after pass 2): M4 spacing between the abutted map SRAMs, the same one by sign-off's checker; fix in commit 843c56b, not yet built through routing | router, sign-off `routing` |
-| DRC and LVS of the GDS | no marker, no short | DRC: no marker in a judged rule on the 116 of 578 windows that the deck ran (108,979 in 18 rules that stock blocks break too, not judged); LVS: no short or open (r12: 110 and 1,208) | sign-off `drc`, `lvs` |
+| detailed routing | no violation | no marker after four passes (19,890, 5,281, 118, 0; 83 minutes); none by sign-off's checker | router, sign-off `routing` |
+| DRC and LVS of the GDS | no marker, no short | DRC: no marker in a judged rule (258 rules; 108,681 stock markers in rules that the kit's own cells break, not judged); LVS: no short, no open | sign-off `drc`, `lvs` |
 | scan | 16 chains within 2%, lockup latches | 1,047 to 1,049 flops (0.19% apart), 22 latches; shift through every chain passes on the routed netlist, and fails on chain 3 alone with chain 3 cut | stitch, `make scan-shift`, `scan-shift-bad` |
 | memory BIST through the TAP | all twelve SRAMs pass; a fault is located | passes on the routed netlist; the planted fault reports macro 3, address 77, bit 5 | `make bist-netlist`, `bist-netlist-fault` |
 | bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 17 of 17 items; lines 99.8%, branches 97.2%; mutants 96.7% and 95% (mutants 28 and 105 survive, listed) | sign-off |
 | gate-level simulation, equivalence | bench on both netlists; final equals synthesized | pass (24 of 24; equiv and rtl 6 of 6) | sign-off |
-| flow time | `make signoff` whole inside a session, aim 6 hours | 2 h 55 min from an empty build folder: 56 minutes to global routing, 81 minutes of detailed routing, 38 minutes of sign-off with our own checks | run r15 |
-| four modes at two corners after routing | SIGNOFF PASS | `r15_swap`: SIGNOFF OPEN, 27 passed, routing open on its pending row (the one marker); `final` before the ECO: SIGNOFF FAIL, 24 passed, with hold at -0.028 ps and the stale DRC and LVS rows of r12 | sign-off |
+| flow time | `make signoff` whole inside a session, aim 6 hours | r18: 2 h 29 min to the filled database from an empty build folder (synthesis 212 s, global placement 959 s, tree 797 s, global routing 760 s, router 4,990 s), then 50 minutes for the hold ECO and sign-off with our own checks; r15: 2 h 55 min whole from an empty build folder | runs r18, r15 |
+| four modes at two corners after routing | SIGNOFF PASS | SIGNOFF PASS, 28 passed (lock, size, structure, design, bench, coverage, equiv, rtl, gatesim, crossings, placement, lvs, grid, power, drc, macros, mutants, electrical, parasitics, corners, slack, ir, constrained, exceptions, clocks, sdc, routing, goals) | sign-off |
 
 Power, IR drop and every slack at an SRAM pin are estimates, since they rest on the typical-only SRAM Liberty and the
 specification's SRAM power figures.
@@ -64,14 +56,29 @@ specification's SRAM power figures.
 
 Closed: specification, interface and design review; bit-exact reference model; full RTL at size, frozen; a
 self-checking testbench with coverage and mutants, in CI; constraints for the four modes; the flow through `make`
-from the RTL to GDS, run whole from an empty build folder in 2 h 55 min (r15); the frozen outline; detailed routing run to
-the end of the router's schedule in 81 minutes; LVS with no short or open and DRC with no marker in a judged rule (r15); timing in
-every mode at both corners and the electrical rules (r15 with its ECO); scan shift and memory BIST simulations on the
-routed netlist, each seen to fail on a bad input; scan, SLVT, utilization, latency, routed timing and power-comparison
-checks of our own, each seen to fail on a bad input; a routing-free ECO stage (`flow/eco_swap.tcl`), seen to stop on a
-swap that would change the layout; the hand-off views (`make handoff`: GDS, LEF, Liberty at both corners, netlists,
-SPEF, a standalone SDC for each mode and corner), each read back and seen to fail on a damaged view, built from
-`r15_swap` (release 1.3).
+from the RTL to GDS; the frozen outline; detailed routing with no marker; LVS and DRC; timing in every mode at both
+corners, clock trees and the electrical rules; SIGNOFF PASS for `rmsc` on run r18's database; scan shift and memory
+BIST simulations on the routed netlist, each seen to fail on a bad input; scan, SLVT, utilization, latency, routed
+timing and power-comparison checks of our own, each seen to fail on a bad input; the routing-free hold ECO as a flow
+stage (`flow/eco_hold.tcl`) and the listed-swap stage (`flow/eco_swap.tcl`, seen to stop on a swap that would change
+the layout); the hand-off views (`make handoff`: GDS, LEF, Liberty at both corners, netlists, SPEF, a standalone SDC
+for each mode and corner), each read back and seen to fail on a damaged view, built from run r18's database (release
+1.4).
+
+What runs r16 to r18 closed (`runs/r16_r17_map_halo.rst`, `runs/r18_signoff.rst`):
+
+- Routing: the lower map SRAM sits a halo below the upper one (commit 843c56b), which removed r15's one M4 marker;
+  r17 and r18 routed with no marker.
+- Clock slew: the tree builder's clustering had put two registers of a gate copy 72 um from their leaf buffer and
+  40 um from its sibling, and the routed net gave them 62.3 ps at the typical corner (r17). The tree stage now moves
+  such registers to the nearer sibling leaf (commit 72b0520); r18's worst clock-pin slew is 36.1 ps.
+- Hold after routing: routing takes 5 to 10 ps of the 10 ps hold margin on a few transfers from the line buffer's read
+  registers into the window's gate copies. The flow's hold ECO swaps clock cells of the capture path (leaf buffer,
+  then the gate copy's root buffer and ICG copy) to SLVT for every endpoint under 0.5 ps, keeping a swap only where
+  the mode's hold deficit falls and setup stays at 2 ps or above (commits 8e52cc4 and 5983c0a); in r18 it took hold
+  from -2.06 ps to +0.59 ps with 13 swaps and setup unchanged at +11.6 ps.
+- The tree stage's setup repair runs without pin swaps, which crashed on the dont_touch reset stem (ODB-0372, run
+  r16).
 
 What runs r09 to r15 closed by class (`runs/r09_rebuild.rst`, `runs/r11_router_passes.rst`,
 `runs/r12_current_flow_routed.rst`, `runs/r15_whole_build.rst`):
@@ -98,24 +105,17 @@ What runs r09 to r15 closed by class (`runs/r09_rebuild.rst`, `runs/r11_router_p
 
 Open (each in `signoff/pending` with its figure):
 
-- One router marker in r15: the upper map SRAM's `rd_out[0]` pin lies 0.048 um above its south edge, and with the
-  lower map SRAM abutted it is 0.048 um from that macro's M4 obstruction, where wide M4 needs 0.072 um. Commit 843c56b
-  places the lower map SRAM a halo (2.16 um) lower. That changes global placement everywhere: its first build (run
-  r16) stopped in the tree stage on a resizer fault (a pin swap on the dont_touch `pix_rst_n` stem, ODB-0372), fixed
-  in commit 7f0f1de by repairing setup without pin swaps. Run r17 (7f0f1de on r16's placement) routed with no
-  marker in five passes (85 minutes), with setup at +5.5 ps and hold missed by -0.43 ps (functional and BIST) and
-  -0.63 ps (shift and capture) at the fast corner on two registers of `u_window.g_word[7]`, which the swap stage
-  `r17_swap` closes in our routed timing report (worst hold +0.21 ps). Neither r17's sign-off run nor one on
-  `r17_swap` ended inside the session, so the floorplan fix has no sign-off verdict yet. Next: `make signoff` at
-  this commit from an empty build folder, then the swap stage and the whole sign-off run on its database.
-- The ECO stage that adds cells has not run on a routed database; the routing-free swap stage closes the one hold miss
-  that routing leaves.
+- Run r18's database comes from two makes in one build folder (up to fill at 72b0520 from empty, the hold ECO and
+  sign-off at 5983c0a); a single `make signoff` from an empty build folder at the release commit has not been run.
+- Hold margin: +0.59 ps at the fast corner after the ECO. The routing-free ECO only swaps threshold flavours; the ECO
+  stage that adds cells has not run on a routed database.
 - Placement at 54.3% against the 54% of the frozen outline; the outline stays as frozen.
-- CI time: 27 minutes on the last landing against an aim of 20 (42 on the earlier machine); synthesis, global
-  placement and placement run in a row, and global placement spends most of its time in one single-threaded step that
-  takes ABC's buffers out again; without that step (run r12b) the tree stage misses setup by 137.5 ps.
-- The vertical colour leak of the resampler (design review S1); 89,606 cells against the planned 50,000; mutant 28,
-  which only moves a synchronizer's latency and which the bench cannot reach without looking inside the design.
+- CI time: 25 minutes on the last landing against an aim of 20; synthesis, global placement and placement run in a
+  row, and global placement spends most of its time in one single-threaded step that takes ABC's buffers out again;
+  without that step (run r12b) the tree stage misses setup by 137.5 ps.
+- The vertical colour leak of the resampler (design review S1); 89,606 cells against the planned 50,000 (99,981 after
+  global routing, inside the locked 100,000 for synthesized cells); mutant 28, which only moves a synchronizer's
+  latency and which the bench cannot reach without looking inside the design.
 
 Only SIGNOFF PASS from `signoff run` counts as signed off; nothing in this repository stands in for it.
 
