@@ -8,11 +8,12 @@ disparity map. Configuration sits on an AHB-Lite slave at 533 MHz, and productio
 BIST under the block's own JTAG TAP at 100 MHz. The ISP carries two instances and gives each a stripe in turn.
 
 The outline is 336.6 by 168.3 um (56,650 um2), with the SRAMs in one row along the north edge and the logic below them.
-The block is signed off: run r18's database (stage ``final``, the database of release 1.4) gives SIGNOFF PASS. The
-power, IR drop and SDC figures on this page come from run r18 and its sign-off run; the other figures come from run
-r15 (the database of release 1.3, with the map SRAMs abutted) where a line names it, and have not been taken again
-from r18. Open items are listed in
-the block's front page (RMSC remosaic engine, section What is closed and what is open).
+Run r19's database (stage ``final``, the database of release 1.5) gives SIGNOFF PASS, and the block is signed off on
+it. Run r19 rebuilt run r18's database byte for byte from an empty build folder, so the figures on this page, read
+from run r18, hold for it as they stand. Pin and strap positions come from run r18's abstract, port timing, power
+and IR drop from the sign-off run on its database, the SDC and timing model figures from the hand-off views written
+from it, and the clock, scan and BIST figures from our own checks on the same database and its netlist. Open items are listed in the block's front page (RMSC remosaic engine, section What is
+closed and what is open).
 
 Ports and budgets
 -----------------
@@ -67,14 +68,16 @@ In scan shift and capture every port is timed against ``tck`` at 40% of its peri
 ``BUFx2_ASAP7_75t_L`` driving each input and 10 fF on each output. What the ports carry, cycle by cycle, is in the
 interface specification.
 
-The pins lie in short groups (run r08). The pixel input, its clock and its reset are on M4 at 68.3 to 73.9 um up the
-west edge, and the Bayer output is on M4 at 64.7 to 69.9 um up the east edge. On the south edge, on M5, the AHB group
-spans 165.5 to 182.4 um from the west corner and the test group 201.2 to 208.7 um.
+The pins lie in short groups. In run r18's abstract the pixel input, its clock and its reset are on M4 at 68.3 to
+73.9 um up the west edge, and the Bayer output is on M4 at 64.7 to 69.9 um up the east edge. On the south edge, on M5,
+the AHB group spans 165.5 to 182.4 um from the west corner and the test group 201.2 to 208.7 um.
 
-On the released database every port meets hold in every mode at both corners. One port path misses setup: the bound
-from ``pix_rst_n`` to ``m_axis_tvalid`` in the functional and BIST modes at the slow corner, by 29.9 ps, because hold
-repair put 140 ps of delay cells on ``pix_rst_n`` before its fanout splits. It belongs to the block and is open. A top
-timed against this database will see it.
+On run r18's database every port path meets setup and hold in every mode at the slow, typical and fast corners, and
+sign-off's slack check passed all 96 of its items. The smallest setup margins at the ports are at the slow corner in
+the functional and BIST modes. They are 24.4 ps from the ``m_axis_tdata`` registers to their pins, 41.7 ps from
+``m_axis_tready`` into the ``m_axis_tuser`` register and 80.9 ps on the bound from ``pix_rst_n`` to
+``m_axis_tvalid``. The smallest hold margin at a port is 11.6 ps in shift and capture (``ahb_hwrite``, fast corner)
+and 22.0 ps in the functional and BIST modes (``m_axis_tready``, fast corner).
 
 Clocks
 ------
@@ -90,26 +93,27 @@ crossing inside the block goes through a synchronizer or is held data qualified 
      - frequency
      - period
      - setup uncertainty
-     - mean insertion delay, slow corner (run r09)
+     - mean insertion delay, slow corner (run r18)
    * - ``pix_clk``
      - 1.125 GHz
      - 888.88 ps
      - 26.7 ps
-     - 488 ps at the registers (95 ps spread), 568 ps at the SRAM clock pins
+     - 490.6 ps at the registers (83.8 ps spread), 531.6 ps at the SRAM clock pins
    * - ``fab_clk``
      - 533 MHz
      - 1,876.1 ps
      - 56.3 ps
-     - 499 ps
+     - 496.9 ps
    * - ``tck``
      - 100 MHz
      - 10,000 ps
      - 300 ps
-     - 495 ps
+     - 498.3 ps
 
-Hold uncertainty is 8 ps on every clock, and on-chip variation is 5%. The insertion delays were reported on the routed
-database with placement estimates for the wires. The fabric tree is delayed on purpose to match the pixel tree, so that
-the two agree in test mode, where both run on ``tck``. ``tdo`` and ``tdo_en`` change on the falling edge of ``tck``.
+Hold uncertainty is 8 ps on every clock, and on-chip variation is 5%. The insertion delays were reported on run
+r18's final database with placement estimates for the wires. The fabric tree is delayed on purpose to match the pixel
+tree, so that the two agree in test mode, where both run on ``tck``. ``tdo`` and ``tdo_en`` change on the falling
+edge of ``tck``.
 
 Resets
 ------
@@ -198,14 +202,14 @@ and no highlight clips, and ``INV`` is its reciprocal (65536 / ``GAIN``, rounded
 
 Output starts once the first six rows of a stripe have been written, and the last five rows drain with no input. A new
 stripe's first beat is taken only once the window has read the previous stripe's last column pair. From the first
-output beat of a stripe to its last the block sustains two pixels a cycle (2.0 in sign-off's workload run),
-and a sink that drops ``m_axis_tready`` for ``n`` cycles costs ``n`` cycles.
+output beat of a stripe to its last the block sustains two pixels a cycle (2.0 in the workload of run r18's
+sign-off), and a sink that drops ``m_axis_tready`` for ``n`` cycles costs ``n`` cycles.
 
 Power
 -----
 
 The block's supply pins are its VDD and VSS straps on M8 and M9, which carry power only. Coordinates below are strap
-centres from the block's south-west corner, read from run r08's routed database.
+centres from the block's south-west corner, read from the abstract of run r18's final database.
 
 =====  ==========  ======  ==========================  ==========================  ===============
 layer  direction   width   VDD centres                 VSS centres                 straps per net
@@ -305,34 +309,36 @@ same done and pass also show in ``STATUS`` over AHB, and the fail bits in ``BIST
 
 SRAMs 0 to 9 are the line buffers ``u_lb0`` to ``u_lb9`` (bits 0 to 127), and 10 and 11 the map SRAMs ``u_map0`` and
 ``u_map1`` (bits 0 to 31). The SRAMs have no spare rows or columns, so a failing SRAM is logged by address and bit and
-the part is rejected. In run r09 the BIST simulation on the routed netlist passed on all twelve SRAMs, and with a fault
-planted in one SRAM model it reported that SRAM's address and bit.
+the part is rejected. In run r18 the BIST simulation on the final netlist passed on all twelve SRAMs. With bit 5 of
+word 77 stuck at 1 in the model of ``u_lb3`` it reported SRAM 3 failing at address 77, bit 5, and the other eleven
+passing.
 
 Scan
 ~~~~
 
-The block has full scan on 16 chains, ordered by placement and stitched after global placement. In run r09 they hold
-16,766 scan flops, 1,047 to 1,049 on each chain (0.19% apart), so a full load takes 1,049 shifts, about 10.5 us at
-100 MHz. A lockup latch (``DLLx1``) sits wherever a chain changes clock domain. There are 22 in run r09, two each on
-chains 5 to 10 and one on each other chain. Kept off the chains are the two flops of the pixel reset synchronizer and
-the eleven TAP flops that ``trst_n`` resets. Every chain ends on a run of ``tck`` flops of the TAP, so ``scan_out`` is
-launched on ``tck`` in every mode.
+The block has full scan on 16 chains, ordered by placement and stitched after global placement. In run r18 they hold
+16,766 scan flops, 1,046 to 1,049 on each chain (0.29% apart), so a full load takes 1,049 shifts, about 10.5 us at
+100 MHz. A lockup latch (``DLLx1``) sits wherever a chain changes clock domain. There are 21 in run r18, two each on
+chains 5 to 8 and 10 and one on each other chain, and four of them are upsized to ``DLLx2`` in its final netlist.
+Kept off the chains are the two flops of the pixel reset synchronizer and the eleven TAP flops that ``trst_n`` resets.
+Every chain ends on a run of ``tck`` flops of the TAP, so ``scan_out`` is launched on ``tck`` in every mode.
 
 Every scan flop (``SDFHx1``) passes its inverted output to the next, so ``scan_out`` shows the bit shifted into
 ``scan_in`` inverted when the chain length is odd. Lockup latches do not invert.
 
 =======  ===========================  ==============================
-length   chains (run r09)             ``scan_out`` against ``scan_in``
+length   chains (run r18)             ``scan_out`` against ``scan_in``
 =======  ===========================  ==============================
-1,047    2, 3, 4, 6, 12               inverted
-1,048    1, 7 to 11, 13, 14           true
-1,049    0, 5, 15                     inverted
+1,046    2                            true
+1,047    4, 6, 12                     inverted
+1,048    0, 3, 7 to 11, 13, 14        true
+1,049    1, 5, 15                     inverted
 =======  ===========================  ==============================
 
-The stitch writes each chain's length, latch count and parity to its chain report. In run r09 a shift through every
-chain of the routed netlist passed, and the same netlist with chain 3 cut failed on chain 3 alone. The shift
-simulation holds all three resets inactive. No ATPG patterns have been made for the block, and capture has been timed
-but not simulated.
+The stitch writes each chain's length, latch count and parity to its chain report. In run r18 a shift through every
+chain of the final netlist passed (2,181 shifts), and the same netlist with chain 3 cut 500 flops before
+``scan_out[3]`` failed on chain 3 alone. The shift simulation holds all three resets inactive. No ATPG patterns have
+been made for the block, and capture has been timed but not simulated.
 
 Hand-off views
 --------------
@@ -388,7 +394,8 @@ The read-back places a wrapper that instantiates the block from its LEF and Libe
 times it, and times the netlist and SPEF against each standalone SDC, whose slacks must equal the block's own within
 rounding. Each read-back fails on a damaged view (``make handoff-check-bad``). The timing model covers the functional
 mode only, has no power data and no derate inside, and gives each output one delay table from its longest path, so
-hold at ``ahb_hrdata`` reads 98 to 304 ps optimistic there; nine ``ahb_hrdata`` bits that are tied low have no arc.
+hold at ``ahb_hrdata`` reads 98.6 to 302.0 ps optimistic there at the slow corner (run r18). Nine ``ahb_hrdata`` bits
+that are tied low have no arc.
 
 Estimates from the SRAM models
 ------------------------------

@@ -210,6 +210,18 @@ routing.
      - 89,606 / 99,981 in global routing's last report
      - 336.6 x 168.3 um
 
+   * - r19
+     - 9f86bd6 (``r19_rebuild.rst``)
+     - one ``make signoff`` from an empty build folder: SIGNOFF PASS, 28 passed, our eleven steps passed; the final
+       DEF and netlist are r18's, byte for byte
+     - +11.6 (sign-off, slow corner)
+     - 0
+     - -2.06 before the hold ECO; +0.59 after (sign-off, fast corner, shift and capture)
+     - 0
+     - no router marker in four passes; routing, DRC and LVS pass in sign-off
+     - 89,606 / 99,981 in global routing's last report
+     - 336.6 x 168.3 um
+
 Stage times
 -----------
 
@@ -275,8 +287,15 @@ Run r18 ran ``make signoff`` from an empty build folder at commit 72b0520, 00:30
 10.8 minutes), the GDS, the netlist and sign-off with our own checks, 03:24 to 04:14 UTC: SIGNOFF PASS, 28 passed,
 and our eleven steps passed.
 
+Run r19 ran ``make signoff`` once from an empty build folder at commit 9f86bd6, 05:43 to 08:57 UTC (3 h 14 min):
+synthesis 209 s, global placement 1,002 s, placement 144 s, the tree stage 890 s and 51 to 85 s a hold pass, global
+routing 786 s and 106 to 159 s a hold pass, the router 5,055 s at 40.6 GB (set-up 156 s, pass 0 1,508 s, pass 1
+2,143 s, pass 2 1,135 s, pass 3 101 s, no marker), fill 169 s, extraction 42 s, the hold ECO 609 s, GDS and netlist
+20 s, and sign-off with our own checks beside it 30 minutes: SIGNOFF PASS, 28 passed, and our eleven steps passed.
+
 Records: ``r01_trial_synthesis.rst``, ``r02_r04_placement.rst``, ``r05_r07_first_pass.rst``, ``r08_routed.rst``,
 ``r09_rebuild.rst``, ``r10_flow_time_trials.rst``, ``r11_router_passes.rst``,
 ``r12_current_flow_routed.rst``, ``r13_router_continuation.rst``, ``r15_whole_build.rst``,
-``r16_r17_map_halo.rst``, ``r18_signoff.rst`` (with ``r18_eco_hold.txt``, the hold ECO's swaps as the stage wrote them).
-Sign-off's own record of the last run's figures (r18, stage ``final``, SIGNOFF PASS) is ``signoff.csv``, written by ``signoff run --record``.
+``r16_r17_map_halo.rst``, ``r18_signoff.rst`` (with ``r18_eco_hold.txt``, the hold ECO's swaps as the stage wrote them),
+``r19_rebuild.rst``.
+Sign-off's own record of the last run's figures (r19, stage ``final``, SIGNOFF PASS; the same file as r18's) is ``signoff.csv``, written by ``signoff run --record``.

@@ -8,23 +8,21 @@ scan, March C- memory BIST under a JTAG TAP, and AHB-Lite registers.
 
 ![Routed layout](doc/routed.png)
 
-The picture is run r18's final database (stage `final`: routed, filled and after the routing-free hold ECO), made by
-`make picture-routed` at commit 5983c0a with the filler cells left out. The SRAM row runs along the north edge in five
+The picture is run r18's final database (stage `final`: routed, filled and after the routing-free hold ECO; run r19's
+final DEF is the same file), made by `make picture-routed` at commit 5983c0a with the filler cells left out. The SRAM row runs along the north edge in five
 facing pairs, with the two map SRAMs stacked a halo apart at its east end, and the logic fills the area below it.
 
-**Status: signed off, SIGNOFF PASS for `rmsc` (run r18, commit 5983c0a).** `RECORD=1 make signoff` gave SIGNOFF PASS
-with 28 checks passed and our own eleven steps passed (`runs/r18_signoff.rst`). The database comes from two makes in
-one build folder: the stages up to fill ran from an empty build folder at commit 72b0520, and `make signoff` at
-5983c0a then ran the hold ECO, the GDS and netlist and sign-off, since the ECO's change came after routing; the stages
-up to fill have the same inputs at both commits. A single `make signoff` from an empty build folder at 5983c0a has not
-been run (pending row `flow_unbuilt`). Release 1.4 (tag `v1.4`, `doc/release-1.4.rst`) goes out from this database.
-The RTL is frozen at commit a87fefd and the outline at 336.6 x 168.3 um (56,650 um2).
+**Status: signed off, SIGNOFF PASS for `rmsc` (run r19, commit 9f86bd6).** One `RECORD=1 make signoff` from an
+empty build folder in a clean clone of commit 9f86bd6 ran the whole flow, the hold ECO and sign-off in 3 h 14 min and
+gave SIGNOFF PASS with 28 checks passed, and our own eleven steps passed (`runs/r19_rebuild.rst`). Its final DEF and
+netlist are those of run r18 byte for byte, so every figure of run r18 (`runs/r18_signoff.rst`) holds for it. Release
+1.5 (tag `v1.5`, `doc/release-1.5.rst`) goes out from run r19's database. The RTL is frozen at commit a87fefd and the outline at 336.6 x 168.3 um (56,650 um2).
 
 ## Targets and results
 
-Every figure below comes from run r18 (`runs/r18_signoff.rst`) unless a row names another source: `RECORD=1 make
-signoff` with the flow of commit 5983c0a (stage `final`, results in `build/signoff/rmsc_final/`, sign-off's figures in
-`runs/signoff.csv`).
+Every figure below comes from run r19 (`runs/r19_rebuild.rst`: one `RECORD=1 make signoff` from an empty build folder
+at commit 9f86bd6, stage `final`, results in `build/signoff/rmsc_final/`, sign-off's figures in `runs/signoff.csv`)
+unless a row names another source. Run r18 (`runs/r18_signoff.rst`) gave the same database and the same figures.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -42,11 +40,11 @@ signoff` with the flow of commit 5983c0a (stage `final`, results in `build/signo
 | global routing | no overflow | 0 overflow | global routing |
 | detailed routing | no violation | no marker after four passes (19,890, 5,281, 118, 0; 83 minutes); none by sign-off's checker | router, sign-off `routing` |
 | DRC and LVS of the GDS | no marker, no short | DRC: no marker in a judged rule (258 rules; 108,681 stock markers in rules that the kit's own cells break, not judged); LVS: no short, no open | sign-off `drc`, `lvs` |
-| scan | 16 chains within 2%, lockup latches | 1,047 to 1,049 flops (0.19% apart), 22 latches; shift through every chain passes on the routed netlist, and fails on chain 3 alone with chain 3 cut | stitch, `make scan-shift`, `scan-shift-bad` |
+| scan | 16 chains within 2%, lockup latches | 1,046 to 1,049 flops (0.29% apart), 21 latches; shift through every chain passes on the final netlist, and fails on chain 3 alone with chain 3 cut | stitch, `make scan-shift`, `scan-shift-bad` |
 | memory BIST through the TAP | all twelve SRAMs pass; a fault is located | passes on the routed netlist; the planted fault reports macro 3, address 77, bit 5 | `make bist-netlist`, `bist-netlist-fault` |
 | bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 17 of 17 items; lines 99.8%, branches 97.2%; mutants 96.7% and 95% (mutants 28 and 105 survive, listed) | sign-off |
 | gate-level simulation, equivalence | bench on both netlists; final equals synthesized | pass (24 of 24; equiv and rtl 6 of 6) | sign-off |
-| flow time | `make signoff` whole inside a session, aim 6 hours | r18: 2 h 29 min to the filled database from an empty build folder (synthesis 212 s, global placement 959 s, tree 797 s, global routing 760 s, router 4,990 s), then 50 minutes for the hold ECO and sign-off with our own checks; r15: 2 h 55 min whole from an empty build folder | runs r18, r15 |
+| flow time | `make signoff` whole inside a session, aim 6 hours | 3 h 14 min whole from an empty build folder: synthesis 209 s, global placement 1,002 s, tree 890 s, global routing 786 s, router 5,055 s (40.6 GB), hold ECO 609 s, sign-off with our own checks 30 minutes | run r19 |
 | four modes at two corners after routing | SIGNOFF PASS | SIGNOFF PASS, 28 passed (lock, size, structure, design, bench, coverage, equiv, rtl, gatesim, crossings, placement, lvs, grid, power, drc, macros, mutants, electrical, parasitics, corners, slack, ir, constrained, exceptions, clocks, sdc, routing, goals) | sign-off |
 
 Power, IR drop and every slack at an SRAM pin are estimates, since they rest on the typical-only SRAM Liberty and the
@@ -57,15 +55,18 @@ specification's SRAM power figures.
 Closed: specification, interface and design review; bit-exact reference model; full RTL at size, frozen; a
 self-checking testbench with coverage and mutants, in CI; constraints for the four modes; the flow through `make`
 from the RTL to GDS; the frozen outline; detailed routing with no marker; LVS and DRC; timing in every mode at both
-corners, clock trees and the electrical rules; SIGNOFF PASS for `rmsc` on run r18's database; scan shift and memory
+corners, clock trees and the electrical rules; SIGNOFF PASS for `rmsc` from one `make signoff` on an empty build folder (run r19, the same database as run r18); scan shift and memory
 BIST simulations on the routed netlist, each seen to fail on a bad input; scan, SLVT, utilization, latency, routed
 timing and power-comparison checks of our own, each seen to fail on a bad input; the routing-free hold ECO as a flow
 stage (`flow/eco_hold.tcl`) and the listed-swap stage (`flow/eco_swap.tcl`, seen to stop on a swap that would change
 the layout); the hand-off views (`make handoff`: GDS, LEF, Liberty at both corners, netlists, SPEF, a standalone SDC
-for each mode and corner), each read back and seen to fail on a damaged view, built from run r18's database (release
-1.4).
+for each mode and corner), each read back and seen to fail on a damaged view, built from run r19's database (release
+1.5).
 
-What runs r16 to r18 closed (`runs/r16_r17_map_halo.rst`, `runs/r18_signoff.rst`):
+What runs r16 to r19 closed (`runs/r16_r17_map_halo.rst`, `runs/r18_signoff.rst`, `runs/r19_rebuild.rst`):
+
+- Flow: one `make signoff` from an empty build folder at commit 9f86bd6 (run r19) rebuilt run r18's database byte
+  for byte and gave SIGNOFF PASS, so the signed-off database no longer rests on two makes in one build folder.
 
 - Routing: the lower map SRAM sits a halo below the upper one (commit 843c56b), which removed r15's one M4 marker;
   r17 and r18 routed with no marker.
@@ -105,17 +106,16 @@ What runs r09 to r15 closed by class (`runs/r09_rebuild.rst`, `runs/r11_router_p
 
 Open (each in `signoff/pending` with its figure):
 
-- Run r18's database comes from two makes in one build folder (up to fill at 72b0520 from empty, the hold ECO and
-  sign-off at 5983c0a); a single `make signoff` from an empty build folder at the release commit has not been run.
 - Hold margin: +0.59 ps at the fast corner after the ECO. The routing-free ECO only swaps threshold flavours; the ECO
   stage that adds cells has not run on a routed database.
 - Placement at 54.3% against the 54% of the frozen outline; the outline stays as frozen.
-- CI time: 25 minutes on the last landing against an aim of 20; synthesis, global placement and placement run in a
+- CI time: 32 minutes on the last landing (26 in a clean clone just before it) against an aim of 20; synthesis, global placement and placement run in a
   row, and global placement spends most of its time in one single-threaded step that takes ABC's buffers out again;
   without that step (run r12b) the tree stage misses setup by 137.5 ps.
 - The vertical colour leak of the resampler (design review S1); 89,606 cells against the planned 50,000 (99,981 after
   global routing, inside the locked 100,000 for synthesized cells); mutant 28, which only moves a synchronizer's
-  latency and which the bench cannot reach without looking inside the design.
+  latency and which the bench cannot reach without looking inside the design; mutant 105, equivalent by a hand
+  argument that a formal attempt closed only for one stripe width.
 
 Only SIGNOFF PASS from `signoff run` counts as signed off; nothing in this repository stands in for it.
 
