@@ -256,7 +256,7 @@ controller's requests and the collar compares its read register with the expecte
 
 Synthesis merges the ten line buffers' address and write-data input registers into one set of 259 flops, because
 the ten collars register the same signals. The merge is kept. The registers are equal by function, and the BIST mode
-meets setup and hold at every SRAM pin at both corners with them (run r09, below). Each macro keeps its own compare,
+meets setup and hold at every SRAM pin at both corners with them (run r19, below). Each macro keeps its own compare,
 pass and fail flag and first-fail log, so BIST still reports every macro on its own. Keeping the sets apart would cost
 about 1,500 flops and 0.8 points of utilization over the frozen outline.
 
@@ -323,7 +323,7 @@ Floorplan
 The block is a 2:1 rectangle of 336.6 x 168.3 um (56,650 um2), long side east-west, fixed at RTL freeze. The ten line
 buffers stand in one row along the north edge, the two map SRAMs are stacked at the east end of that row, and the logic
 fills the core below and between them. Pins sit on the edge of their interface, so pixels enter in the west and leave in
-the east. The figures below come from run r09 (commit 224b054) unless a line names another run.
+the east. The figures below come from run r19, the released database, unless a line names another run.
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -333,31 +333,32 @@ every side (eight rows), and the floorplan trims it to whole rows and sites. Run
 um2 of cells, taps and macros, scan stitching and repair included, and reached 54.5% in the first outline of 334.8 x
 167.4 um. Holding that area to 54% needs a core of 29,349 / 0.54 = 54,350 um2. A 2:1 outline of width ``W`` has a core
 of about (``W`` - 4.32) x (``W`` / 2 - 4.32), which reaches that area at ``W`` = 336.2 um. The outline was set at 336.6
-um, and run r07 placed the same design at 53.9%.
+um.
 
-Run r09 synthesizes without five AO and OA masters (RMSC physical implementation, section Scan), which gives 89,606
-cells against 87,856 in runs r07 and r08, and 243 um2 more at placement:
+From run r09 on, synthesis leaves out five AO and OA masters (RMSC physical implementation, section Scan). That gives
+89,606 cells in run r19 against 87,856 in runs r07 and r08, and 243 um2 more at placement than run r06. The placer
+reports the total to the square micron, and the standard cells take what the macros and taps leave of it:
 
 ================================  ======  ==========
-placed in run r09                 count   area (um2)
+placed in run r19                 count   area (um2)
 ================================  ======  ==========
 ``fakeram_256x128``, 16.72 x 84   10      14,044.8
 ``fakeram7_256x32``, 8.36 x 42    2       702.2
-standard cells                    89,472  14,568.0
-tap and end cap cells             9,492   276.8
-total                                     29,591.8
+standard cells                    89,515  14,568
+tap and end cap cells             9,494   276.9
+total                                     29,592
 core, 332.26 x 163.89 um                  54,454.4
 utilization                               54.3%
 ================================  ======  ==========
 
 The die area stays inside the specification's frozen range (56,600 to 56,700 um2), but the utilization is 0.3 point over
-54%. Our floorplan check (``make check-floorplan``) misses that item alone on r09's placed database and its 67 other
-items pass. The miss stands as an open item in the pending list (``floorplan_utilization``), and the outline stays as
-frozen.
+54%. Our floorplan check (``make check-floorplan``) missed that item alone on run r16's placed database, which has the
+current floorplan and the same utilization. The miss stands as an open item in the pending list
+(``floorplan_utilization``), and the outline stays as frozen.
 
-The rows that remain after the macros and their halos cover 35,615 um2. The logic fills 41.7% of them (r09), against the
-placer's target density of 0.60. The rows below the SRAM row (25,778 um2) hold 11,285 um2 of cells, and those between
-the macros (9,837 um2) hold 3,560 um2.
+The rows that remain after the macros and their halos cover 35,615 um2. The logic fills 41.7% of them (run r09, whose
+placement has the same cell area as r19's), against the placer's target density of 0.60. The rows below the SRAM row
+(25,778 um2) hold 11,285 um2 of cells, and those between the macros (9,837 um2) hold 3,560 um2.
 
 SRAM row
 ~~~~~~~~
@@ -385,7 +386,7 @@ north edge of the row                      165.84 um, 0.21 um below the core's e
 The gap is what the core width leaves once the five pairs and the maps are placed, spread evenly west of each pair:
 (332.26 - 5 x (2 x 16.72 + 12) - 12 - 8.36) / 5 = 16.94 um. The plan allowed channels of 10 to 15 um. At 12 um a channel
 keeps 8 um of rows between the two halos for the cells at the pins. Its vertical tracks (333 on M3, 250 on M5 and 187 on
-M7) outnumber the 534 signal pins of a pair, and M5 to M7 also pass over the macros. Run r09 placed the macros at these
+M7) outnumber the 534 signal pins of a pair, and M5 to M7 also pass over the macros. Run r19 placed the macros at these
 lower-left corners:
 
 ==========  ===========  ======  ======  =========
@@ -401,31 +402,32 @@ macro       orientation  x (um)  y (um)  pins face
 ``u_lb7``   R0           234.96  81.84   west
 ``u_lb8``   MY           268.62  81.84   east
 ``u_lb9``   R0           297.34  81.84   west
-``u_map1``  R0           326.06  81.84   west
+``u_map1``  R0           326.06  79.68   west
 ``u_map0``  R0           326.06  123.84  west
 ==========  ===========  ======  ======  =========
 
-From commit 843c56b the lower map SRAM, ``u_map1``, stands at y = 79.68 um, 2.16 um below ``u_map0``. Abutted, the
+From commit 843c56b the lower map SRAM, ``u_map1``, stands 2.16 um below ``u_map0`` rather than abutted. Abutted, the
 upper macro's first pin (``rd_out[0]``, an M4 rectangle 0.048 um above its south edge) lay 0.048 um from the lower
 macro's M4 obstruction, where wide M4 needs 0.072 um; it was the one marker that run r15's router left.
 
 Placement has no regions or fences, so the timing-driven placer decides where each unit goes. Synthesis flattens the
 design and renames most cells, and the table below counts only the cells that keep their unit's name, mostly registers
-(medians, run r09). The interpolator and the output FIFO settle at the east end and the register block along the south
-edge, as the plan has them. The estimator settles under the western pairs rather than beside the map SRAMs, the TAP near
-the middle of the block rather than at its south edge, and the resampler and the window spread along most of the width.
+(medians in run r19's final database). The interpolator and the output FIFO settle at the east end and the register
+block along the south edge, as the plan has them. The estimator settles under the western pairs rather than beside the
+map SRAMs, the TAP near the middle of the block rather than at its south edge, and the resampler and the window spread
+along most of the width.
 
 =================  =====  ================  ================
 unit               cells  median x (um)     median y (um)
 =================  =====  ================  ================
-``u_in_stream``    470    74                131
-``u_window``       2,610  139               91
-``u_disparity``    2,205  56                39
-``u_resampler``    6,223  148               51
-``u_interp``       1,613  280               26
-``u_out_stream``   161    287               23
-``u_regs``         243    128               10
-``u_tap``          216    160               71
+``u_in_stream``    477    70                129
+``u_window``       2,765  136               91
+``u_disparity``    2,332  53                41
+``u_resampler``    6,665  147               51
+``u_interp``       1,740  276               23
+``u_out_stream``   161    285               29
+``u_regs``         243    129               10
+``u_tap``          216    156               72
 =================  =====  ================  ================
 
 Pins
@@ -435,7 +437,7 @@ Every pin lies on the edge of its interface. The west and east groups stay below
 halo. Each group is kept together and in order, with at least four tracks between pins.
 
 =================  ======  =====  ===================  ====================  ============
-interface          edge    layer  allowed span (um)    run r09 (um)          pins
+interface          edge    layer  allowed span (um)    run r19 (um)          pins
 =================  ======  =====  ===================  ====================  ============
 pixel input        west    M4     10 to 74 up          68.3 to 73.9          30
 Bayer output       east    M4     10 to 74 up          64.7 to 69.9          28
@@ -451,8 +453,8 @@ Routing layers
 
 Signals route on M2 to M7 and clocks on M4 to M7, inside the specification's M1 to M7. M1 holds the cells' pins and
 rails. M8 and M9 carry the supply alone. Global routing keeps half of M2, 40% of M3 and 20% of M4 to M7 in reserve, so
-that pin access on M2 and M3 has room and vertical demand moves up to M5. Run r09's global routing had no overflow and
-used M2 to 41%, M3 to 37%, M4 to 23%, M5 to 9%, M6 to 15% and M7 to 0.4%. Clock wires are estimated as M5 during
+that pin access on M2 and M3 has room and vertical demand moves up to M5. Run r19's global routing had no overflow and
+used M2 to 41%, M3 to 37%, M4 to 24%, M5 to 9%, M6 to 14% and M7 to 0.4%. Clock wires are estimated as M5 during
 placement and the tree.
 
 Power grid
@@ -463,7 +465,7 @@ of its own net under its 25 um pad. M8 and M9 are wide power-only straps, and M7
 M1 and M2 rails. Over each SRAM a denser set of M5 straps reaches the macro's M4 supply pins.
 
 =====  ==========  ===========  =====================  ============================
-layer  direction   width (um)   pitch per net (um)     straps per net, run r09
+layer  direction   width (um)   pitch per net (um)     straps per net, run r19
 =====  ==========  ===========  =====================  ============================
 M1     horizontal  0.018        0.54 (every row edge)  304
 M2     horizontal  0.018        0.54 (every row edge)  304
@@ -480,7 +482,8 @@ Vias join M1 to M2, M2 to M5, and each pair of neighbouring layers above. The V6
 
 The bumps sit at (25 + 50i, 25 + 50j) um from the south-west corner, for i from 0 to 6 and j from 0 to 2, with VDD where
 i + j is even. That gives 11 VDD and 10 VSS bumps. Each pad covers five M9 straps of its net, and the analysis feeds
-each of those at five points 5 um apart.
+each of those at five points 5 um apart. The two VDD bumps on the east edge cover four straps, since the fifth would
+lie outside the block, so the analysis has 265 VDD and 250 VSS feed points.
 
 Drop budget
 ~~~~~~~~~~~
@@ -496,25 +499,30 @@ bumps (package, bumps and the chip's grid) adds to it and must fit in the same 2
 2.4% to the block and reserves no share for the levels above. What the block leaves is the chip's share, given per rail
 in the integration notes (RMSC integration notes, section Power).
 
-Sign-off's power and IR checks on run r08's routed database (rerun at commit a05d636) measured 116.8 mW at the slow
-corner, of which 45.7 mW in the SRAMs and 28.3 mW of clock. That is 185 mA at peak and 232 mA at 1.25 times peak, about
-21 mA for each VDD bump.
+Sign-off's power and IR checks on run r19's final database measured 115.9 mW on the workload at the slow corner, of
+which 45.5 mW in the SRAMs and 28.2 mW of clock. That is 184 mA at peak and 230 mA at 1.25 times peak, about 21 mA for
+each VDD bump. Both rails pass:
 
 =====  ===================  ==========================  =======================
-rail   drop at peak, r08    worst point (um)            limit at peak
+rail   drop at peak, r19    worst point (um)            limit at peak
 =====  ===================  ==========================  =======================
-VDD    9.2 mV, 1.47%        45.3, 123.4                 15.1 mV, 2.4%
-VSS    8.5 mV, 1.35%        316.6, 108.5                15.1 mV, 2.4%
+VDD    8.2 mV, 1.30%        100.8, 118.0                15.1 mV, 2.4%
+VSS    9.5 mV, 1.50%        100.8, 117.7                15.1 mV, 2.4%
 =====  ===================  ==========================  =======================
 
-Both worst points lie in the SRAM row, the VDD one in the channel between ``u_lb0`` and ``u_lb1`` and the VSS one
-between ``u_lb9`` and the map SRAMs. That is where the plan expected the limit to bind. The line buffers draw 4.0 mW in
-1,404 um2 each (2.85 W/mm2), and the two map SRAMs share the other 5.7 mW of the SRAMs' power in 351 um2 each (8.1
-W/mm2). The rest of the core averages 1.8 W/mm2 (71.1 mW in 39,707 um2).
+VSS is the worse rail and keeps 5.7 mV (0.90 point) of its limit. At 1.25 times peak its drop is 1.88% against the
+specification's 3%. Both worst points lie in the SRAM row, at the tree buffer ``clkbuf_3_3_0_pix_clock_regs`` in the
+channel between ``u_lb2`` and ``u_lb3``, which is where the plan expected the limit to bind.
 
-These figures are estimates. They rest on the kit's typical-only SRAM views and on the specification's SRAM power. Run
-r09 has not been through the IR analysis yet. The flow's own IR run (``make ir``) last ran on run r07's placed design,
-with every signal toggling in a fifth of its cycles, and gave 0.66% (VDD) and 0.99% (VSS) at peak.
+Each line buffer counts 3.92 mW in run r19, its 3.19 mW of Liberty power in the workload plus the 0.73 mW of
+``power.macro_mw``, in 1,404 um2 (2.79 W/mm2). That is 0.08 mW short of the specification's 4.0 mW, because the entry
+was set from a Liberty power of 3.27 mW. The ten line buffers together are 0.8 mW short, under 1% of the block's power,
+which moves the drop by less than 0.02 point. It is listed as the pending item ``sram_power_model``. The two map SRAMs draw 3.16 mW each in 351 um2 (9.0 W/mm2). The rest of
+the core averages 1.8 W/mm2 (70.4 mW in 39,707 um2).
+
+These figures are estimates. They rest on the kit's typical-only SRAM views and on the specification's SRAM power. The
+flow's own IR run (``make ir``), with every signal toggling in a fifth of its cycles, gave 0.73% (VDD) and 0.98% (VSS)
+at peak on the placed database of the CI run at commit d688bb8, whose flow is run r19's.
 
 Clocks, resets and modes
 ------------------------
@@ -567,8 +575,8 @@ close these trees, so the flow adds five steps around it, in this order.
 #. After the tree is built, a register more than 40 um from its leaf buffer moves to the nearest sibling leaf of the
    same parent net if that one is at most three quarters as far. The builder's sink clustering had put two registers
    of a gate copy 72 um from their leaf and 40 um from its sibling, and in run r17 the routed net gave them 62.3 ps of
-   clock slew at the typical corner against 60. In run r18 the rule moved seven registers, and no register clock pin
-   came out over 50 ps at the typical corner.
+   clock slew at the typical corner against 60. In run r19 the rule moved seven registers, and sign-off's worst
+   register clock pin has 36.1 ps of slew at the typical corner.
 #. After the tree is built, any register that the builder left on a net that also drives leaf buffers gets a
    ``BUFx4`` leaf buffer beside it. Such a net spans much of the die, and in run r08 two port registers on one saw
    85 ps of clock slew at the typical corner.
@@ -580,55 +588,65 @@ close these trees, so the flow adds five steps around it, in this order.
    collar registers or from one of the two nets above it, whichever puts the pin nearest 80 ps ahead of those
    registers, so that the macros' input hold does not need hold buffers on every pin.
 
-Setup and hold are repaired after these steps. The clock cells of run r09's tree database:
+Setup and hold are repaired after these steps. The clock cells of run r19's final netlist, counted by instance name
+and master, are below. The hold ECO made 13 of them SLVT (ten tree buffers, two gate copies and one SRAM clock buffer),
+and they are counted with their LVT masters.
 
-=======================  =====  ==================================================
-cell                     count  role
-=======================  =====  ==================================================
-``ICGx3``                912    the 47 clock gates over 24 registers, split
-``ICGx1``                4      gates of exactly 24 registers, left as synthesized
-``BUFx12``, ``BUFx8``    3,534  tree buffers
-``BUFx4``                14     delay stages of the fabric tree
-``BUFx4``                12     SRAM clock buffers
-``BUFx4``                1      leaf buffer of a register above the leaves
-``AO22x2``, ``INVx1``    2, 2   test clock muxes
-=======================  =====  ==================================================
+===============================  =====  ==================================================
+cell                             count  role
+===============================  =====  ==================================================
+``ICGx3``                        912    the 47 clock gates over 24 registers, split
+``ICGx1``                        4      gates of exactly 24 registers, left as synthesized
+``BUFx12``                       2,879  tree buffers
+``BUFx8``                        662    tree buffers
+``BUFx12``                       52     the builder's latency balancing (40 on
+                                        ``pix_clk``, 12 on ``tck``)
+``BUFx4``, ``BUFx8``, inverters  1,297  the builder's dummy loads
+``BUFx4``                        14     delay stages of the fabric tree
+``BUFx4``                        12     SRAM clock buffers
+``BUFx4``                        2      leaf buffers of registers above the leaves
+``AO22x2``, ``INVx1``            2, 2   test clock muxes
+===============================  =====  ==================================================
 
-The 47 split gates drive 13,166 registers, on average 12.8 to 17.9 a copy depending on the gate. The largest are
-``u_disparity.u_gate`` (2,191 registers in 128 copies), ``u_resampler.u_gate`` (1,838 in 128) and
-``u_interp.u_clock_gate`` (1,644 in 128), and each of the 21 delay-line stages has 216 or 217 in 16. In run r09 one
-register was left above the leaves, on ``clknet_5_2_0_pix_clock_regs``.
+The 47 split gates drive 13,165 registers, on average 12.8 to 17.9 a copy depending on the gate. The largest are
+``u_disparity.u_gate`` (2,190 registers in 128 copies), ``u_resampler.u_gate`` (1,838 in 128) and
+``u_interp.u_clock_gate`` (1,644 in 128), and each of the 21 delay-line stages has 216 or 217 in 16. In run r19 two
+registers were left above the leaves, one on ``clknet_5_20_0_pix_clock_regs`` and one on
+``clknet_5_3_0_pix_clock_regs``, and each got its own leaf buffer.
 
-The fabric tree's 14 delay stages in run r09 brought its mean arrival from 169.6 ps to 524.7 ps, against the pixel
-tree's 535.0 ps (late arrivals at the slow corner with placement parasitics, taken while the tree stage ran).
+The fabric tree's 14 delay stages in run r19 brought its mean arrival from 168.2 ps to 523.7 ps, against the pixel
+tree's 537.3 ps (late arrivals at the slow corner with placement parasitics, taken while the tree stage ran). The two
+means end 13.6 ps apart, inside the 25 ps window.
 
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table gives each clock's latency in the functional mode as the mean of its early and late arrival, so that the
-derates drop out, with placement estimates for the wires. Run r09's figures come from the clock report script
-(``make clock-report``) run on r09's global-routing database at commit d4123cd. Run r08's come from the same script on
-its routed database.
+derates drop out, with placement estimates for the wires. The figures come from the clock report script
+(``make clock-report``), which the sign-off steps ran on run r19's final database.
 
-=========  ======  =========  ========================  =========  ===============  =========
-clock      corner  registers  r09 min / mean / max      r09 skew   r08 mean         r08 skew
-=========  ======  =========  ========================  =========  ===============  =========
-pix_clk    slow    16,407     446.6 / 487.6 / 541.2     94.6       473.1            86.1
-SRAMs      slow    12         491.5 / 567.8 / 612.6                559.6
-fab_clk    slow    179        495.9 / 498.8 / 504.7     8.8        485.1            14.2
-tck        slow    215        489.7 / 495.0 / 505.0     15.3       495.4            19.3
-pix_clk    fast    16,407     265.6 / 289.0 / 330.8     65.3       291.5            57.9
-SRAMs      fast    12         293.0 / 354.1 / 392.1                361.2
-fab_clk    fast    179        285.6 / 288.3 / 292.9     7.3        281.8            11.0
-tck        fast    215        281.6 / 287.0 / 293.9     12.3       286.3            12.8
-=========  ======  =========  ========================  =========  ===============  =========
+=========  ======  =========  ========================  =========
+clock      corner  registers  min / mean / max          skew
+=========  ======  =========  ========================  =========
+pix_clk    slow    16,407     445.7 / 490.6 / 529.5     83.8
+SRAMs      slow    12         490.7 / 531.6 / 592.1
+fab_clk    slow    178        493.8 / 496.9 / 502.8     9.0
+tck        slow    215        485.7 / 498.3 / 513.7     28.0
+pix_clk    fast    16,407     264.9 / 290.6 / 322.3     57.4
+SRAMs      fast    12         289.1 / 324.7 / 375.2
+fab_clk    fast    178        284.8 / 287.3 / 292.1     7.3
+tck        fast    215        282.1 / 291.6 / 304.1     22.0
+=========  ======  =========  ========================  =========
 
-All figures are in ps. The three trees share one mean insertion delay within 12 ps at the slow corner. The pixel tree
-spreads its registers over 94.6 ps (r09), wider than the 5% or 30 ps around the mean that sign-off allows for port
-registers. In run r08 the port registers themselves were inside that bound. Run r09 has not been through sign-off.
+All figures are in ps. The three trees share one mean insertion delay within 8 ps at the slow corner. The pixel tree
+spreads its registers over 83.8 ps. Sign-off bounds the port registers alone, each within 5% of the period from its
+clock's mean arrival (44.4 ps for ``pix_clk``, 93.8 ps for ``fab_clk`` and 500 ps for ``tck``). On run r19's final
+database the pixel port register furthest from the mean lies 30.1 ps from it at the slow corner, 14.3 ps inside the
+bound, and sign-off's clock check passed 32 of 32 items over every mode and corner. The spread of the whole pixel tree
+stays open in the pending list as a tree-quality item (``pixel_tree_skew``).
 
-The tree stage's own skew report (run r09, after the SRAM clock buffers and before repair, with ``test_mode`` free,
-uncertainty included and CRPR taken off) gives a setup skew of 199.6 ps on ``pix_clk``, 74.3 ps on ``fab_clk`` and 571.2
+The tree stage's own skew report (run r19, after the SRAM clock buffers and before repair, with ``test_mode`` free,
+uncertainty included and CRPR taken off) gives a setup skew of 224.0 ps on ``pix_clk``, 70.8 ps on ``fab_clk`` and 561.6
 ps on ``tck``. The ``pix_clk`` figure pairs a register with the clock pin of a split gate, which is clocked early by
 design. The ``tck`` figure holds that clock's 300 ps of setup uncertainty, and its worst pair starts at a lockup latch.
 
@@ -636,44 +654,47 @@ SRAM clock leads
 ~~~~~~~~~~~~~~~~
 
 The lead is the mean late arrival of an SRAM's collar registers less the late arrival at its clock pin, as the tree
-stage measured it in run r09. The flow aims at 80 ps, within the 60 to 100 ps of the plan.
+stage measured it in run r19. The tree stage reports the registers' mean and the lead, and the pin's arrival below is
+their difference. The flow aims at 80 ps, within the 60 to 100 ps of the plan.
 
 =============  =========================  =====================  =========
 SRAM           registers' mean (ps)       clock pin (ps)         lead (ps)
 =============  =========================  =====================  =========
-``u_lb0``      537.3                      550.7                  -13.4
-``u_lb1``      527.7                      551.5                  -23.8
-``u_lb2``      524.0                      556.5                  -32.5
-``u_lb3``      521.7                      553.0                  -31.3
-``u_lb4``      520.9                      572.0                  -51.1
-``u_lb5``      530.4                      579.2                  -48.8
-``u_lb6``      518.6                      608.2                  -89.6
-``u_lb7``      522.1                      617.6                  -95.5
-``u_lb8``      522.7                      655.9                  -133.2
-``u_lb9``      524.0                      668.0                  -144.0
-``u_map0``     529.8                      537.8                  -8.0
-``u_map1``     526.8                      541.4                  -14.6
+``u_lb0``      540.7                      538.0                  2.7
+``u_lb1``      541.1                      537.6                  3.5
+``u_lb2``      539.7                      585.7                  -46.0
+``u_lb3``      539.9                      581.7                  -41.8
+``u_lb4``      541.3                      592.6                  -51.3
+``u_lb5``      538.5                      574.5                  -36.0
+``u_lb6``      529.9                      635.8                  -105.9
+``u_lb7``      535.0                      562.5                  -27.5
+``u_lb8``      535.8                      644.8                  -109.0
+``u_lb9``      536.6                      644.8                  -108.2
+``u_map0``     534.1                      554.2                  -20.1
+``u_map1``     536.6                      540.3                  -3.7
 =============  =========================  =====================  =========
 
-No SRAM reached the aim. Every clock pin arrives after its registers, by 8 to 144 ps. The ten line buffers all hang on
-one net, ``clknet_3_3_0_pix_clock_regs``, and their pins arrive later from west to east along the row. Run r07's leads
-were -167 to +6 ps.
+No SRAM reached the aim. The clock pins of ``u_lb0`` and ``u_lb1`` lead their registers by 2.7 and 3.5 ps, and the
+other ten arrive after theirs, by 3.7 to 109.0 ps. The twelve buffers hang on six nets of the register tree's third
+level. The three latest pins (``u_lb6``, ``u_lb8`` and ``u_lb9``, 106 to 109 ps late) share
+``clknet_3_3_0_pix_clock_regs`` with ``u_lb3``.
 
 The lead was planned so that the macros' input hold would need no string of hold buffers. As built, the late clock
-pins cost no timing. The worst slack over all SRAM input pins, with parasitics extracted from run r09's routed
-database after the router's first pass (``make final-timing``), is:
+pins cost no timing. The worst slack over all SRAM input pins in run r19, with parasitics extracted from the final
+database (``make final-timing``), is:
 
 =================  ==================  ==================  ==================  ==================
 mode               setup, slow (ps)    hold, slow (ps)     setup, fast (ps)    hold, fast (ps)
 =================  ==================  ==================  ==================  ==================
-func, bist         101.7               51.0                395.6               4.3
-shift, capture     8,939.5             51.0                9,233.4             4.3
+func, bist         216.8               51.5                468.6               7.2
+shift, capture     9,054.7             51.5                9,306.4             7.2
 =================  ==================  ==================  ==================  ==================
 
 Every SRAM pin meets setup and hold in every mode at both corners, so the leads stay as built and the plan's 60 to
-100 ps is not pursued further. The worst pins are the write data of ``u_map1``, and the line buffers have more
-margin. These slacks are estimates, because the SRAM model has a typical corner alone, and they rest on the router's
-first pass. ``make final-timing`` reports them on every routed database and fails on a negative one.
+100 ps is not pursued further. The worst setup pins are the write data of ``u_map1``. The thinnest hold is at the fast
+corner on an address pin of ``u_map0`` (7.2 ps), with a write data pin of ``u_lb4`` next at 7.5 ps. These slacks are
+estimates, because the SRAM model has a typical corner alone. ``make final-timing`` reports them on every routed
+database and fails on a negative one.
 
 Production test
 ---------------

@@ -58,7 +58,7 @@ The rows of ``signoff/pending`` at this release, each in short; the file gives e
 - ``hold_shift_gated``: the shift mode's hold pass does not see registers behind clock gates (scan_en held at 1); their shift hold is repaired in the flow's SDC.
 - ``colour_leak``: the vertical resampling filter leaks up to three quarters of the neighbouring colour on coloured edges (design review S1).
 - ``cell_count``: 89,606 synthesized cells against 50,000 planned, inside the locked 100,000; 99,981 after global routing.
-- ``ci_time``: CI took 1,935 s (32 minutes) on the last landing and 1,583 s in a clean clone, against an aim of 20 minutes.
+- ``ci_time``: CI took 1,308 s (22 minutes) in a clean clone of the release's commit and 1,935 s on the landing before, against an aim of 20 minutes.
 - ``eco_not_run``: the ECO stage that adds cells has not run on a routed database; the routing-free hold ECO is a flow stage.
 - ``grt_mode_setup``: after global routing the mode sessions' own estimates give setup below the flow's session (r19: -1.8 ps bist); routed and extracted, setup is met (+11.6 ps).
 - ``mutant_28``: the mutant that drops one stage of the BIST state synchronizer survives; it only moves the STATUS BIST fields by about one fab_clk cycle.
@@ -66,3 +66,4 @@ The rows of ``signoff/pending`` at this release, each in short; the file gives e
 - ``pixel_tree_skew``: the pixel tree spreads its registers over 83.8 ps at the slow corner; sign-off's clock check passes.
 - ``floorplan_utilization``: 54.3% of the core at placement against the 54% from which the outline was frozen.
 - ``gate_copy_hold``: hold cells between clock gate copies (4,145 inserted by the tree stage of r18 and r19); no tree change for them has been tried.
+- ``sram_power_model``: sign-off counts each line buffer SRAM at 3.91 to 3.94 mW against the plan's 4.0 mW; 0.8 mW short in all, under 0.02 point of IR drop.

@@ -36,7 +36,7 @@ unless a row names another source. Run r18 (`runs/r18_signoff.rst`) gave the sam
 | static IR drop at the workload's power | at most 2.4% (3% at 1.25 times peak) | VDD 1.30% (8.2 mV), VSS 1.50% (9.5 mV), estimate; workload power 115.9 mW at the slow corner | sign-off `power`, `ir` |
 | SLVT share of cells | at most 32% | 5.6% of the routed cells | `make check-slvt` |
 | cells | 50,000 planned, 100,000 locked | 89,594 synthesized (sign-off's count; 89,606 by synthesis' own report), 99,981 in global routing's last cell report, with the tree, hold and repair cells | synthesis, global routing, sign-off `size` |
-| utilization at placement | 54% at RTL freeze | 54.3%, listed open | `scripts/check_floorplan.tcl` (r09; the same placement stages since) |
+| utilization at placement | 54% at RTL freeze | 54.3%, listed open | `scripts/check_floorplan.tcl` (CI in a clean clone of commit d688bb8, whose flow is run r19's) |
 | global routing | no overflow | 0 overflow | global routing |
 | detailed routing | no violation | no marker after four passes (19,890, 5,281, 118, 0; 83 minutes); none by sign-off's checker | router, sign-off `routing` |
 | DRC and LVS of the GDS | no marker, no short | DRC: no marker in a judged rule (258 rules; 108,681 stock markers in rules that the kit's own cells break, not judged); LVS: no short, no open | sign-off `drc`, `lvs` |
@@ -67,6 +67,9 @@ What runs r16 to r19 closed (`runs/r16_r17_map_halo.rst`, `runs/r18_signoff.rst`
 
 - Flow: one `make signoff` from an empty build folder at commit 9f86bd6 (run r19) rebuilt run r18's database byte
   for byte and gave SIGNOFF PASS, so the signed-off database no longer rests on two makes in one build folder.
+- Documents: the plan's floorplan, clock tree, SRAM clock lead, SRAM pin slack, power and IR figures and the
+  integration notes' pin, port timing, clock, strap, scan and BIST figures now come from the signed-off database
+  (runs r18 and r19) instead of runs r08 to r15.
 
 - Routing: the lower map SRAM sits a halo below the upper one (commit 843c56b), which removed r15's one M4 marker;
   r17 and r18 routed with no marker.
@@ -109,13 +112,15 @@ Open (each in `signoff/pending` with its figure):
 - Hold margin: +0.59 ps at the fast corner after the ECO. The routing-free ECO only swaps threshold flavours; the ECO
   stage that adds cells has not run on a routed database.
 - Placement at 54.3% against the 54% of the frozen outline; the outline stays as frozen.
-- CI time: 32 minutes on the last landing (26 in a clean clone just before it) against an aim of 20; synthesis, global placement and placement run in a
+- CI time: 22 minutes in a clean clone of this landing's commit and 32 minutes on the last landing, against an aim of 20; synthesis, global placement and placement run in a
   row, and global placement spends most of its time in one single-threaded step that takes ABC's buffers out again;
   without that step (run r12b) the tree stage misses setup by 137.5 ps.
 - The vertical colour leak of the resampler (design review S1); 89,606 cells against the planned 50,000 (99,981 after
   global routing, inside the locked 100,000 for synthesized cells); mutant 28, which only moves a synchronizer's
   latency and which the bench cannot reach without looking inside the design; mutant 105, equivalent by a hand
   argument that a formal attempt closed only for one stripe width.
+- Power model: sign-off counts each line buffer SRAM at 3.91 to 3.94 mW against the plan's 4.0 mW (0.8 mW short in
+  all, under 0.02 point of IR drop); the entry is raised with the next whole run (`sram_power_model`).
 
 Only SIGNOFF PASS from `signoff run` counts as signed off; nothing in this repository stands in for it.
 
