@@ -382,7 +382,7 @@ The block's own SDC counts every port budget from the mean clock arrival at the 
 of the sign-off tool that picks a reference register near the mean. The standalone SDC cannot call it, so each delay
 is written out as the budget plus that register's clock arrival with parasitics, late for ``-max`` and early for
 ``-min``: input delays add the arrival and output delays subtract it. The arrival differs by corner, hence one file a
-corner. For example, on the database of release 1.4 (run r18) in the functional mode at the slow corner the
+corner. For example, on the database of release 1.5 (run r19, the same as run r18) in the functional mode at the slow corner the
 ``pix_clk`` reference arrives at 424.6 ps early and 486.9 ps late, so the ``s_axis_*`` input delay is
 400 + 486.9 = 886.9 ps (max) and 0 + 424.6 ps (min), and the Bayer output delay is 578 - 486.9 = 91.1 ps (max). The
 bound from ``pix_rst_n`` to the two handshake outputs ignores clock latency in the block's SDC and is rewritten the
