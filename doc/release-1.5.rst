@@ -58,7 +58,7 @@ The rows of ``signoff/pending`` at this release, each in short; the file gives e
 - ``hold_shift_gated``: the shift mode's hold pass does not see registers behind clock gates (scan_en held at 1); their shift hold is repaired in the flow's SDC.
 - ``colour_leak``: the vertical resampling filter leaks up to three quarters of the neighbouring colour on coloured edges (design review S1).
 - ``cell_count``: 89,606 synthesized cells against 50,000 planned, inside the locked 100,000; 99,981 after global routing.
-- ``ci_time``: CI took 1,308 s (22 minutes) in a clean clone of the release's commit and 1,935 s on the landing before, against an aim of 20 minutes.
+- ``ci_time``: CI took 1,308 s and 1,692 s (22 and 28 minutes) in clean clones of the release's commits and 1,935 s on the landing before, against an aim of 20 minutes.
 - ``eco_not_run``: the ECO stage that adds cells has not run on a routed database; the routing-free hold ECO is a flow stage.
 - ``grt_mode_setup``: after global routing the mode sessions' own estimates give setup below the flow's session (r19: -1.8 ps bist); routed and extracted, setup is met (+11.6 ps).
 - ``mutant_28``: the mutant that drops one stage of the BIST state synchronizer survives; it only moves the STATUS BIST fields by about one fab_clk cycle.

@@ -112,7 +112,7 @@ Open (each in `signoff/pending` with its figure):
 - Hold margin: +0.59 ps at the fast corner after the ECO. The routing-free ECO only swaps threshold flavours; the ECO
   stage that adds cells has not run on a routed database.
 - Placement at 54.3% against the 54% of the frozen outline; the outline stays as frozen.
-- CI time: 22 minutes in a clean clone of this landing's commit and 32 minutes on the last landing, against an aim of 20; synthesis, global placement and placement run in a
+- CI time: 22 and 28 minutes in clean clones of this landing's commits and 32 minutes on the last landing, against an aim of 20; synthesis, global placement and placement run in a
   row, and global placement spends most of its time in one single-threaded step that takes ABC's buffers out again;
   without that step (run r12b) the tree stage misses setup by 137.5 ps.
 - The vertical colour leak of the resampler (design review S1); 89,606 cells against the planned 50,000 (99,981 after
