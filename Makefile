@@ -361,10 +361,10 @@ final-timing: $(FINAL_TIMING)
 	@python3 scripts/check_final_timing.py $(FINAL_TIMING)
 
 # The check on run r08's summary, with negative slack and no SRAM pin figures, must fail, and so must the check on run
-# r15's, whose hold miss of -0.028 ps was printed as -0.0
+# r15's, whose hold miss of -0.028 ps was printed as -0.0, and the check on a summary whose only miss is scan_en's hold
 final-timing-bad:
 	@mkdir -p $(LOG_DIR)
-	@for case in negative rounded; do \
+	@for case in negative rounded scan_en; do \
 	  if python3 scripts/check_final_timing.py tests/cases/final_timing_$$case/summary.txt > $(LOG_DIR)/final_timing_bad_$$case.log; then \
 	    echo "the final timing check passed the bad summary $$case"; exit 1; \
 	  fi; \

@@ -51,7 +51,7 @@ proc worst_to {pins delay} {
     }
   }
   if {$worst eq ""} {
-    error "no timed path to the SRAM pins"
+    error "no timed path to the pins"
   }
   return $worst
 }
@@ -61,3 +61,17 @@ report_checks -to $sram_pins -path_delay min -format end -group_path_count 3 >> 
 puts [format "mode %-8s corner %-4s SRAM pins setup %9.3f ps  hold %9.3f ps" $mode $corner \
   [worst_to $sram_pins max] [worst_to $sram_pins min]]
 
+
+# scan_en at the scan flops' and clock gates' SE pins. Capture is the mode that leaves the port free: it switches
+# between the last shift and the capture of every pattern, on its tck budget.
+if {$mode eq "capture"} {
+  set se_cells [concat [get_cells -filter "ref_name =~ SDF*"] [get_cells -filter "ref_name =~ ICG*"]]
+  set se_pins [get_pins -of_objects $se_cells -filter "lib_pin_name == SE"]
+  if {[llength $se_pins] == 0} {
+    error "no SE pin found"
+  }
+  report_checks -from [get_ports scan_en] -to $se_pins -path_delay max -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -from [get_ports scan_en] -to $se_pins -path_delay min -fields {slew cap fanout} -digits 1 >> $report
+  puts [format "mode %-8s corner %-4s scan_en SE pins setup %9.3f ps  hold %9.3f ps  pins %d" $mode $corner \
+    [worst_to $se_pins max] [worst_to $se_pins min] [llength $se_pins]]
+}

@@ -600,7 +600,8 @@ module rmsc #(
   // BIST status for the other clock domains, whose bits are synchronized one by one. The bits change one at a time
   // and only through states that read as not done: at the start of a run done falls, then pass, then active rises,
   // and at its end active falls, then pass rises, then done. A read that meets a change then sees the old or the new
-  // state, never active with an old done or done with a stale pass.
+  // state, never active with an old done or done with a stale pass. Pass alone is not a result: every reader takes it
+  // only together with done.
   always_ff @(posedge pix_clock) begin
     if (rst) begin
       bist_active_held <= 3'd0;

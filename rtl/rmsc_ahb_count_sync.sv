@@ -1,4 +1,6 @@
-// Counter value from pix_clk to fab_clk as held data, sampled again after every two-phase handshake
+// Counter value from pix_clk to fab_clk as held data, sampled again after every two-phase handshake. The fab side
+// reads 0 while fab_clear (the pixel reset synchronized to fab_clk) is 1, and loads nothing until a sample taken
+// after the pixel reset's release has crossed.
 module rmsc_ahb_count_sync #(
   parameter int WIDTH = 16
 ) (
@@ -7,6 +9,7 @@ module rmsc_ahb_count_sync #(
   input  logic [WIDTH-1:0] pix_count,
   input  logic             fab_clk,
   input  logic             fab_rst_n,
+  input  logic             fab_clear,
   output logic [WIDTH-1:0] fab_count
 );
 
@@ -50,8 +53,11 @@ module rmsc_ahb_count_sync #(
     toggle_seen <= toggle_fab;
   end
 
+  // The toggle that pix_rst forces back carries no new sample. It changes one pix_clk cycle after pix_rst rises and
+  // crosses as pix_rst does, so with pix_rst_n held low for more than three fab_clk cycles it arrives while fab_clear
+  // is 1 and is dropped.
   always_ff @(posedge fab_clk) begin
-    if (!fab_rst_n) begin
+    if (!fab_rst_n || fab_clear) begin
       fab_count <= '0;
     end else if (toggle_fab != toggle_seen) begin
       fab_count <= sample_hold;

@@ -242,7 +242,9 @@ module rmsc_ahb_regs (
   );
 
   // BIST active and done change together at the start of a run, so they cross as one held sample: a STATUS read
-  // then never shows the active flag of a new run beside the done flag of the last one.
+  // then never shows the active flag of a new run beside the done flag of the last one. The sample reads 0 from the
+  // synchronized pixel reset on, so the result of a run clears once pix_rst_n has crossed and stays 0 through the
+  // release.
   logic [1:0] bist_state_fab;
 
   rmsc_ahb_count_sync #(
@@ -253,6 +255,7 @@ module rmsc_ahb_regs (
     .pix_count({bist_active_pix, bist_done_pix}),
     .fab_clk  (fab_clk),
     .fab_rst_n(fab_rst_n),
+    .fab_clear(pix_rst_fab),
     .fab_count(bist_state_fab)
   );
 
@@ -303,6 +306,7 @@ module rmsc_ahb_regs (
     .pix_count(stripes),
     .fab_clk  (fab_clk),
     .fab_rst_n(fab_rst_n),
+    .fab_clear(pix_rst_fab),
     .fab_count(stripes_reg)
   );
 

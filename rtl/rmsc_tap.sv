@@ -121,11 +121,12 @@ module rmsc_tap (
 
   logic [STATUS_BITS-1:0] data_shift;
 
-  // The log is held data and is read only once done has been synchronized.
+  // The log is held data and is read only once done has been synchronized. Pass rises one pix_clk cycle before done
+  // and the two cross separately, so pass is captured only with the synchronized done as well.
   always_ff @(posedge tck) begin
     if (in_capture_dr) begin
       if (select_status) begin
-        data_shift <= {bist_done_sync ? bist_log : 192'd0, bist_pass_sync, bist_done_sync};
+        data_shift <= {bist_done_sync ? bist_log : 192'd0, bist_pass_sync & bist_done_sync, bist_done_sync};
       end else if (select_idcode) begin
         data_shift[31:0] <= IDCODE;
       end else if (select_ctrl) begin
