@@ -82,8 +82,10 @@ and 22.0 ps in the functional and BIST modes (``m_axis_tready``, fast corner).
 Clocks
 ------
 
-The three clocks are asynchronous to each other, and the top needs no phase or frequency relation between them. Every
-crossing inside the block goes through a synchronizer or is held data qualified by one, and is bounded inside the block.
+The three clocks are asynchronous to each other. The top needs no phase relation between them, but ``fab_clk`` must
+not be faster than ``pix_clk``, because each configuration register crosses to the pixel domain as a toggle that holds
+each level for only two ``fab_clk`` cycles. Every crossing inside the block goes through a synchronizer or is held data
+qualified by one, and is bounded inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -131,8 +133,10 @@ alone, with the other two domains running.
    * - ``pix_rst_n``
      - asserts asynchronously, releases on the second ``pix_clk`` edge through the reset synchronizer
      - ``s_axis_tready`` and ``m_axis_tvalid`` fall at once, with or without a clock, and stay low until the pixel
-       logic is out of reset. A stripe in progress is lost. The AHB registers keep their values, and
-       ``STATUS.BUSY`` reads 0 within 4 ``fab_clk`` cycles. A BIST run is abandoned and its results clear.
+       logic is out of reset. A stripe in progress is lost, and so may be a ``DONE`` or ``FRAME_ERR`` event that has
+       not yet shown in ``STATUS``. The configuration registers keep their values. ``STATUS.BUSY`` reads 0 within 4
+       ``fab_clk`` cycles, and the BIST fields of ``STATUS``, ``BIST_FAIL`` and ``STRIPES`` read 0 within 5 and
+       stay 0 through the release. A BIST run is abandoned and its results clear.
    * - ``fab_rst_n``
      - AHB HRESETn, used directly as a synchronous reset, so it must be released synchronously to ``fab_clk``
      - The registers return to their reset values. A running stripe goes on with the configuration it started with,
@@ -141,13 +145,16 @@ alone, with the other two domains running.
    * - ``trst_n``
      - asynchronous, released in step with ``tck`` (recovery and removal timed against it)
      - The TAP goes to Test-Logic-Reset with IDCODE selected, the BIST start request clears, and ``tdo`` and
-       ``tdo_en`` go low, all without a ``tck`` edge. A BIST run in progress completes. A Shift-IR that starts on the
-       first ``tck`` after release works.
+       ``tdo_en`` go low, all without a ``tck`` edge. A BIST run in progress completes, and a run already requested
+       still starts (see the interface specification, section JTAG). A Shift-IR that starts on the first ``tck``
+       after release works.
 
-The pixel and fabric logic reset synchronously, so their clocks must run while the reset is low. The simulations hold
-``pix_rst_n`` low for at least 25 ``pix_clk`` cycles and ``fab_rst_n`` for at least six ``fab_clk`` cycles, and
-shorter resets have not been simulated. ``trst_n`` must be pulsed at power-up even where the TAP is never used, with
-``tck`` held low, so that the BIST start request cannot come up set. The bench pulses it for 25 ns.
+The pixel and fabric logic reset synchronously, so their clocks must run while the reset is low. ``pix_rst_n`` must
+also be held low for more than three ``fab_clk`` cycles, because after a shorter reset ``STRIPES`` and the BIST fields
+can show their old values again after the release. The simulations hold ``pix_rst_n`` low for at least 25 ``pix_clk``
+cycles and ``fab_rst_n`` for at least six ``fab_clk`` cycles, and shorter resets have not been simulated. ``trst_n``
+must be pulsed at power-up even where the TAP is never used, with ``tck`` held low, so that the BIST start request
+cannot come up set. The bench pulses it for 25 ns.
 
 No order of release is required. The bench releases each reset alone while the other two domains run, and checks an
 access in the first cycle after each. Registers may be written while ``pix_rst_n`` is still low, because the pixel
@@ -196,9 +203,9 @@ the first block row is smoothed against itself, so stripes can go to either inst
 Before a stripe the ISP programs ``WIDTH``, ``HEIGHT``, ``CONF_SHIFT``, the three gains and their inverses, and sets
 ``CTRL.ENABLE``. Every stripe of a frame must use the same gains and ``CONF_SHIFT``, or the kept columns no longer
 match those of one wide stripe. A write while a stripe runs applies to the next stripe. At least 16 ``pix_clk`` cycles
-must pass between the data phase of the last write and the stripe's ``tuser`` beat. The gains come from the ISP's
-white-balance statistics. ``GAIN`` scales each colour down to the level of the weakest, so that it lies from 65 to 256
-and no highlight clips, and ``INV`` is its reciprocal (65536 / ``GAIN``, rounded, at most 1008).
+must pass between the ``fab_clk`` edge that ends the last write's data phase and the stripe's ``tuser`` beat. The gains
+come from the ISP's white-balance statistics. ``GAIN`` scales each colour down to the level of the weakest, so that it
+lies from 65 to 256 and no highlight clips, and ``INV`` is its reciprocal (65536 / ``GAIN``, rounded, at most 1008).
 
 Output starts once the first six rows of a stripe have been written, and the last five rows drain with no input. A new
 stripe's first beat is taken only once the window has read the previous stripe's last column pair. From the first
@@ -276,13 +283,13 @@ follows:
 
 #. Load BIST_CTRL and update it with 1. A stripe in progress finishes first, and a stripe offered during the run waits
    with ``s_axis_tready`` low.
-#. Load BIST_STATUS and capture it until bit 0 (done) reads 1. A run takes 2,560 ``pix_clk`` cycles (about 2.3 us)
-   and a few cycles to start and report.
+#. Load BIST_STATUS and capture it until bit 0 (done) reads 1. A run takes 2,560 ``pix_clk`` cycles (about 2.3 us),
+   and the interface specification (section JTAG) bounds the time until done can be captured.
 #. Read bit 1 (pass), and the log of any failing SRAM.
 #. Load BIST_CTRL and update it with 0, because the next run starts only on a new rise of the request.
 
-The results are held until the next run starts or ``pix_rst_n`` is asserted. Before done, the log fields read 0. The
-same done and pass also show in ``STATUS`` over AHB, and the fail bits in ``BIST_FAIL``.
+The results are held until the next run starts or ``pix_rst_n`` is asserted. Before done, pass and the log fields
+read 0. The same done and pass also show in ``STATUS`` over AHB, and the fail bits in ``BIST_FAIL``.
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,7 @@ RMSC interface specification
 ============================
 
 This is what a user of RMSC sees at its ports and registers. It is written to be verified from: every number a testbench
-needs is here or in the algorithm of the specification (``doc/plan.rst``).
+needs is here or in the algorithm of the RMSC remosaic engine specification.
 
 Ports
 -----
@@ -22,7 +22,7 @@ port                   dir    width    clock       meaning
 ``m_axis_tready``      in     1        pix_clk     AXI4-Stream ready
 ``m_axis_tlast``       out    1        pix_clk     last beat of a row
 ``m_axis_tuser``       out    1        pix_clk     first beat of a stripe
-``fab_clk``            in     1                    AHB clock, 533 MHz
+``fab_clk``            in     1                    AHB clock, 533 MHz, no faster than ``pix_clk``
 ``fab_rst_n``          in     1        fab_clk     HRESETn, released synchronously by the fabric
 ``ahb_hsel``           in     1        fab_clk     AHB-Lite slave select
 ``ahb_haddr``          in     12       fab_clk     byte address
@@ -78,7 +78,8 @@ Registers
 
 The AHB-Lite slave takes 32-bit transfers (``hsize`` = 2) at word addresses. Other sizes, and any address not listed,
 get a two-cycle ERROR response and have no effect. ``hreadyout`` is otherwise always high (zero wait states). Writes to
-read-only fields are ignored. Reset values apply after ``fab_rst_n``.
+read-only fields are ignored, and bits outside the listed fields read 0 and ignore writes. Reset values apply after
+``fab_rst_n``.
 
 =======  ===============  ======  ==========  =============================================================
 offset   name             access  reset       fields
@@ -104,13 +105,21 @@ A write to ``WIDTH`` takes the field (bits 11:0), rounds it down to a multiple o
 write to ``HEIGHT`` takes bits 13:0, rounds them down to a multiple of 4 and clamps them to 8 to 16,380. Reads return the
 stored value. ``GAIN`` should lie from 65 to 256 (see the specification, Colour normalisation).
 
-``BUSY`` is 1 from the beat that starts a stripe until its last output beat is taken. After ``fab_rst_n`` alone the
-running stripe goes on with its values, the next stripe takes the reset values, and ``STRIPES`` reads 0 for about 10 ns
-before it shows the pixel domain's count again. ``CTRL.ENABLE`` is a
-configuration register like the others and applies from the next stripe.
+``BUSY`` is 1 from the beat that starts a stripe until its last output beat is taken. ``BIST_ACTIVE`` is 1 from the
+start of a run until done. A request that waits for a stripe does not show in it. The BIST fields of ``STATUS``
+(``BIST_ACTIVE``, ``BIST_DONE`` and ``BIST_PASS``) change one at a time and pass through all 0 as a run starts and as
+it ends, so a read at either moment can see all three at 0.
+
+``STRIPES`` reads 0 from shortly after ``pix_rst_n`` is asserted (see Where requests meet) and counts from 0 again
+after the release. After ``fab_rst_n`` alone the running stripe goes on with its values, the next stripe takes the
+reset values, and ``STRIPES``, ``BIST_FAIL`` and the BIST fields of ``STATUS`` read 0 until at most 6 ``fab_clk`` plus
+4 ``pix_clk`` cycles after ``fab_rst_n`` is released, before they show the pixel domain's values again.
+``CTRL.ENABLE`` is a configuration register like the others and applies from the next stripe.
 
 ``ahb_irq`` is ``(DONE and IRQ_DONE_EN) or (FRAME_ERR and IRQ_ERR_EN)``. ``DONE`` sets when the last output beat of a
-stripe is taken by the sink.
+stripe is taken by the sink. A change in the pixel domain shows in ``STATUS`` and ``STRIPES`` within 8 ``pix_clk`` plus
+13 ``fab_clk`` cycles, counted to the ``fab_clk`` edge that ends a read's data phase, and a read before then may return
+the old value.
 
 Where requests meet
 -------------------
@@ -123,7 +132,7 @@ Where requests meet
      - outcome
    * - AHB write to a configuration register while a stripe runs
      - The register takes the value at once and reads it back. The running stripe keeps the values it started with, and the next stripe takes the new ones.
-   * - AHB write less than 16 ``pix_clk`` cycles before the ``tuser`` beat is taken (counted from the write's data phase)
+   * - AHB write less than 16 ``pix_clk`` cycles before the ``tuser`` beat is taken (counted from the ``fab_clk`` edge that ends the write's data phase)
      - Order free: the stripe runs with the old or the new value of each register written. A register written twice in consecutive ``fab_clk`` cycles may be taken as a mix of the bits of its two values. From 16 cycles on, the new value.
    * - W1C write to ``STATUS`` in the cycle its bit is set again
      - The new setting wins: the bit reads 1.
@@ -142,23 +151,29 @@ Where requests meet
    * - SRAM read and write of one line buffer in one cycle
      - Never issued: the write waits one cycle.
    * - ``pix_rst_n`` while AHB or JTAG runs
-     - The other domains carry on. ``STATUS.BUSY`` reads 0 within 4 ``fab_clk`` cycles. BIST results clear, and a read that races the reset may see done with pass 0, never a false pass.
+     - The other domains carry on. ``STATUS.BUSY`` reads 0 within 4 ``fab_clk`` cycles, and the BIST fields of ``STATUS``, ``BIST_FAIL`` and ``STRIPES`` read 0 within 5. All of them stay 0 through the release. ``BIST_STATUS`` clears as well. A read that races the reset may see done with pass 0, never a false pass. A ``DONE`` or ``FRAME_ERR`` event that has not yet shown in ``STATUS`` when ``pix_rst_n`` falls may be lost.
 
 JTAG
 ----
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, IDCODE after Test-Logic-Reset.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Test-Logic-Reset, entered by ``trst_n`` or by TMS,
+selects IDCODE and clears the BIST request.
 
 =============  ======  =======================================================================================
 instruction    code    data register
 =============  ======  =======================================================================================
 IDCODE         0001    32 bits, ``0x1A5C0C0B``
 BIST_CTRL      0100    1 bit; Update-DR with 1 requests one BIST run, and with 0 clears the request. A run
-                       starts on each rise of the request.
+                       starts on each rise of the request. Outside a run, a rise that lasts at least 2
+                       ``pix_clk`` cycles starts one run once the block is idle, even if the request is cleared
+                       (Update-DR with 0 or Test-Logic-Reset) before then, unless ``pix_rst_n`` is asserted in
+                       between. Capture-DR loads the current request.
 BIST_STATUS    0101    194 bits, captured: bit 0 done, bit 1 pass, then 16 bits for macro ``m`` (0 to 11)
                        from bit ``b = 2 + 16m``: ``b+6..b`` lowest failing bit, ``b+14..b+7`` failing address,
-                       ``b+15`` fail. Shifted out LSB first.
+                       ``b+15`` fail. Pass and the log read 0 while done is 0. Shifted out LSB first.
 BYPASS         1111    1 bit; also every unlisted code
 =============  ======  =======================================================================================
 
-BIST takes 2,560 operations, about 2.3 us at ``pix_clk``, plus a few cycles to start and report.
+BIST takes 2,560 operations, about 2.3 us at ``pix_clk``. On an idle block done rises at most 2,600 ``pix_clk``
+cycles after the request rises. ``BIST_STATUS`` captures it within 4 ``tck`` cycles, and ``STATUS`` shows it within
+the crossing time given under Registers.
