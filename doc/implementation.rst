@@ -91,7 +91,9 @@ the muxes, a combination of no mode, which repair could not meet and which kept 
 
 The test modes' port budgets against ``tck`` and each mode's case analysis are not in the flow's SDC, so after the
 tree and again after global routing hold is repaired once in each mode's own SDC, one session a mode
-(``flow/hold_mode.tcl``), on a working copy of the stage's database. Hold repair may use the HB delay cells, which the
+(``flow/hold_mode.tcl``), on a working copy of the stage's database. Capture leaves ``scan_en`` free, so its session
+also repairs the path from ``scan_en`` to the SE pins of the scan flops and clock gates, and the routed timing report
+prints that path's worst slack in capture at both corners. Hold repair may use the HB delay cells, which the
 platform bars with the other small cells; they mend about three times as much hold slack a cell as ``BUFx2``. Setup is
 repaired to a margin of 10 ps and hold to 10 ps. Before any repair, each of the reset synchronizer's two reset pins
 gets a buffer of its own, and the nets from ``pix_rst_n`` to that split are kept from repair, so that the delay for

@@ -527,16 +527,17 @@ at peak on the placed database of the CI run at commit d688bb8, whose flow is ru
 Clocks, resets and modes
 ------------------------
 
-The three clocks are asynchronous to each other. Every crossing goes through a two-flop synchronizer or is held data
-qualified by one.
+The three clocks are asynchronous to each other, and ``fab_clk`` must not be faster than ``pix_clk``. Every crossing
+goes through a two-flop synchronizer or is held data qualified by one.
 
 =============  ===================================================================================================
 reset          what it does
 =============  ===================================================================================================
 ``pix_rst_n``  Resets the pixel logic. It asserts asynchronously and releases through ``rmsc_reset_sync``. While it is
                low ``s_axis_tready`` and ``m_axis_tvalid`` are forced low by the raw reset, so they fall at once.
-               A stripe in progress is lost. The AHB registers keep their values, ``STATUS.BUSY`` reads 0, and a BIST
-               run in progress is abandoned (its status reads not done).
+               A stripe in progress is lost. The configuration registers keep their values. ``STATUS.BUSY``, the BIST
+               fields of ``STATUS``, ``BIST_FAIL`` and ``STRIPES`` read 0 until the release, and a BIST run in
+               progress is abandoned (its status reads not done).
 ``fab_rst_n``  AHB HRESETn, used directly as a synchronous reset of the register block. Registers return to their
                reset values, and a stripe in progress runs on with the configuration it started with. No transfer is
                taken while it is low, and a transfer in the first cycle after release is taken.
@@ -546,7 +547,9 @@ reset          what it does
 =============  ===================================================================================================
 
 In test mode (``test_mode`` = 1) a static mux selects ``tck`` for ``pix_clk`` and for ``fab_clk``, so shift and capture
-both run at 100 MHz. Clock gates take ``scan_en`` on their test enable.
+both run at 100 MHz. Clock gates take ``scan_en`` on their test enable. Capture is timed with ``scan_en`` free, because
+it switches between the last shift and the capture of every pattern, so its paths to the scan flops and clock gates
+are timed there on the test port budget.
 
 =========  ===========  =========  ===========  ===========================
 mode       test_mode    scan_en    BIST         clocks
