@@ -151,7 +151,7 @@ alone, with the other two domains running.
 
 The pixel and fabric logic reset synchronously, so their clocks must run while the reset is low. ``pix_rst_n`` must
 also be held low for more than three ``fab_clk`` cycles, because after a shorter reset ``STRIPES`` and the BIST fields
-can show their old values again after the release. The simulations hold ``pix_rst_n`` low for at least 25 ``pix_clk``
+can show their old values again after the release. The simulations hold ``pix_rst_n`` low for at least 20 ``pix_clk``
 cycles and ``fab_rst_n`` for at least six ``fab_clk`` cycles, and shorter resets have not been simulated. ``trst_n``
 must be pulsed at power-up even where the TAP is never used, with ``tck`` held low, so that the BIST start request
 cannot come up set. The bench pulses it for 25 ns.

@@ -30,6 +30,9 @@ false_pass|false_pass|+test=bist_fault $two_faults|BIST_PASS read as 1 with pix_
 no_race|no_race|+test=bist_fault $two_faults|no BIST_STATUS capture met pix_rst_n;no STATUS read met pix_rst_n
 results_kept|results_kept|+test=bist_fault $two_faults|after pix_rst_n: BIST fields;after pix_rst_n: BIST_STATUS reads 1, want 0
 fail_mixed|fail_mixed|+test=bist_fault $all_faulty|BIST_FAIL read at
+bist_kept_in_reset|bist_kept_in_reset|+test=narrow,bist_reset|during the reset, gives 00000030;during the reset, gives 00000008;STRIPES reads wrong
+bist_kept_in_reset_failing|bist_kept_in_reset|+test=bist_reset $two_faults|during the reset, gives 00000010;BIST_FAIL reads wrong
+pass_before_done|pass_before_done|+test=flat,bist_capture|BIST_STATUS captures read pass 1 with done 0
 map_word_used|good|+test=bist_fault $lb3_fault +sram_fault2_inst=u_map1 +sram_fault2_addr=5 +sram_fault2_bit=13 +sram_fault2_value=0|the stripe would use a stuck map word
 same_macro|good|+test=bist_fault $lb3_fault +sram_fault2_inst=u_lb3 +sram_fault2_addr=90 +sram_fault2_bit=13 +sram_fault2_value=0|both stuck bits in one macro
 fault2_incomplete|good|+test=bist_fault $lb3_fault +sram_fault2_inst=u_map1 +sram_fault2_addr=90|sram_fault2_addr or sram_fault2_bit missing

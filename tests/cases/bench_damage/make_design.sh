@@ -78,7 +78,7 @@ case $name in
   # Pass is worked out from fail flags that pix_rst_n clears before done has fallen
   false_pass)
     damage rmsc_ahb_regs.sv 's/{bist_pass_reg & bist_done_status, bist_done_status,/{~|bist_fail \& bist_done_status, bist_done_status,/'
-    damage rmsc_tap.sv 's/^\(        data_shift <= {bist_done_sync ? bist_log : 192.d0, \)bist_pass_sync, /\1bist_done_sync \& ~|(bist_log \& {12{16'"'"'h8000}}), /'
+    damage rmsc_tap.sv 's/^\(        data_shift <= {bist_done_sync ? bist_log : 192.d0, \)bist_pass_sync & bist_done_sync, /\1bist_done_sync \& ~|(bist_log \& {12{16'"'"'h8000}}), /'
     ;;
   # Done is read straight from the pixel domain in STATUS and falls with the pixel reset in the TAP, so no read
   # races pix_rst_n
@@ -93,6 +93,16 @@ case $name in
   # BIST_FAIL takes its low six bits from the pixel domain, which pix_rst_n clears at once
   fail_mixed)
     damage rmsc_ahb_regs.sv 's/^\(        read_word\[11:0\] = \)bist_fail_reg & /\1{bist_fail_reg[11:6], bist_fail[5:0]} \& /'
+    ;;
+  # The fab side of the BIST state and STRIPES keeps its last sample through pix_rst_n and clears only after the
+  # release, as before commit 6065043
+  bist_kept_in_reset)
+    damage rmsc_ahb_count_sync.sv 's/^    if (!fab_rst_n || fab_clear) begin$/    if (!fab_rst_n) begin/'
+    ;;
+  # BIST_STATUS captures the synchronized pass on its own, which rises one pix_clk cycle before done, as before commit
+  # 6065043
+  pass_before_done)
+    damage rmsc_tap.sv 's/bist_pass_sync & bist_done_sync, bist_done_sync};$/bist_pass_sync, bist_done_sync};/'
     ;;
   *)
     echo "bench damage: unknown damage '$name'" >&2
