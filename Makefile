@@ -69,7 +69,7 @@ INPUTS_route := flow/route_steps.tcl $(COMMON_TCL)
 INPUTS_fill := flow/fill.tcl $(COMMON_TCL)
 INPUTS_extract := flow/extract.tcl $(COMMON_TCL)
 INPUTS_eco_swap := flow/eco_swap.tcl flow/eco_common.tcl $(COMMON_TCL)
-INPUTS_eco_hold := flow/eco_hold.tcl flow/eco_common.tcl $(COMMON_TCL) $(SDC_FILES)
+INPUTS_eco_hold := flow/eco_hold.tcl flow/eco_common.tcl flow/net_names.tcl $(COMMON_TCL) $(SDC_FILES)
 INPUTS_eco := flow/eco.tcl flow/eco_route.tcl flow/route_layers.tcl $(COMMON_TCL) $(SDC_FILES)
 INPUTS_gds := scripts/write_netlist.tcl
 INPUTS_final_timing := flow/final_timing.tcl $(COMMON_TCL) $(SDC_FILES)
@@ -257,10 +257,25 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/filled.odb $(RUN_DIR)/filled.spef $(STAMP_D
 	$(call run_stage,eco_hold_shift,env ECO_DB=$(BUILD_DIR)/final_work.odb SPEF=$(RUN_DIR)/filled.spef MODE=shift \
 	  openroad -exit flow/eco_hold.tcl)
 	$(call run_stage,eco_hold_capture,env ECO_DB=$(BUILD_DIR)/final_work.odb SPEF=$(RUN_DIR)/filled.spef MODE=capture \
-	  ECO_DEF=$(BUILD_DIR)/final_work.def openroad -exit flow/eco_hold.tcl)
+	  openroad -exit flow/eco_hold.tcl)
 	@grep -h "^# eco_hold: " $(MODES:%=$(REPORT_DIR)/eco_hold_%.txt)
+	$(call run_stage,net_names,env DB=$(BUILD_DIR)/final_work.odb DEF=$(BUILD_DIR)/final_work.def \
+	  openroad -exit flow/net_names.tcl)
+	@grep "^net_names:" $(LOG_DIR)/net_names.log
 	@mv $(BUILD_DIR)/final_work.def $(BUILD_DIR)/final.def
 	@mv $(BUILD_DIR)/final_work.odb $@
+
+# Its bad case: an instance renamed to a port's net, which the renames leave alone, so the check must stop the stage
+.PHONY: net-names-bad
+net-names-bad: $(FINAL_DB)
+	@mkdir -p $(LOG_DIR)
+	@cp $(FINAL_DB) $(RUN_DIR)/net_names_bad.odb
+	@if env DB=$(RUN_DIR)/net_names_bad.odb DEF=$(RUN_DIR)/net_names_bad.def DAMAGE=tests/cases/net_names_port.tcl \
+	  openroad -exit flow/net_names.tcl > $(LOG_DIR)/net_names_bad.log 2>&1; then \
+	  echo "net_names passed a database with an instance named after a port's net"; exit 1; \
+	fi
+	@grep "^Error.*net_names:" $(LOG_DIR)/net_names_bad.log || { tail -5 $(LOG_DIR)/net_names_bad.log; exit 1; }
+	@rm -f $(RUN_DIR)/net_names_bad.odb $(RUN_DIR)/net_names_bad.def
 
 $(BUILD_DIR)/first.odb: $(BUILD_DIR)/routed_first.odb $(STAMP_DIR)/fill.sha256
 	$(call run_stage,first_fill,env FILL_IN=$< FILL_STAGE=first openroad -exit flow/fill.tcl)

@@ -227,6 +227,3 @@ if {[llength $swaps] > 0} {
   write_db $database.new
   file rename -force $database.new $database
 }
-if {[info exists ::env(ECO_DEF)]} {
-  write_def $::env(ECO_DEF)
-}
