@@ -2,7 +2,7 @@
 // Clock gates of the kit for netlist simulation, since their Liberty gives only a state table
 
 // Enable latch, open while the clock is low
-module ICGx1_ASAP7_75t_L (
+module rmsc_icg_model (
   input  CLK,
   input  ENA,
   input  SE,
@@ -19,54 +19,44 @@ module ICGx1_ASAP7_75t_L (
 
 endmodule
 
-module ICGx1_ASAP7_75t_SL (
-  input  CLK,
-  input  ENA,
-  input  SE,
-  output GCLK
-);
+// Every drive strength that the tree stage and the hold ECO use, in both threshold flavours
 
-  reg enable;
-
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enable <= ENA | SE;
-
-  assign GCLK = CLK & enable;
-
+module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
+  rmsc_icg_model u_gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
 endmodule
 
-// The clock-tree stage splits large gates into ICGx3 copies, of the same function and a stronger drive
-module ICGx3_ASAP7_75t_L (
-  input  CLK,
-  input  ENA,
-  input  SE,
-  output GCLK
-);
-
-  reg enable;
-
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enable <= ENA | SE;
-
-  assign GCLK = CLK & enable;
-
+module ICGx1_ASAP7_75t_SL (input CLK, input ENA, input SE, output GCLK);
+  rmsc_icg_model u_gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
 endmodule
 
-module ICGx3_ASAP7_75t_SL (
-  input  CLK,
-  input  ENA,
-  input  SE,
-  output GCLK
-);
+module ICGx2_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
+  rmsc_icg_model u_gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
 
-  reg enable;
+module ICGx2_ASAP7_75t_SL (input CLK, input ENA, input SE, output GCLK);
+  rmsc_icg_model u_gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
 
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enable <= ENA | SE;
+module ICGx3_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
+  rmsc_icg_model u_gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
 
-  assign GCLK = CLK & enable;
+module ICGx3_ASAP7_75t_SL (input CLK, input ENA, input SE, output GCLK);
+  rmsc_icg_model u_gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
 
+module ICGx4_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
+  rmsc_icg_model u_gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx4_ASAP7_75t_SL (input CLK, input ENA, input SE, output GCLK);
+  rmsc_icg_model u_gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx5_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
+  rmsc_icg_model u_gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx5_ASAP7_75t_SL (input CLK, input ENA, input SE, output GCLK);
+  rmsc_icg_model u_gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
 endmodule
