@@ -103,10 +103,11 @@ clock-reading-bad: $(BUILD_DIR)/placed.odb | $(LIB_DIR)/.unpacked
 bench-bad:
 	bash tests/cases/bench_damage/check.sh
 
-# A miss listed in signoff/pending covers only its own figure: the damaged core's 72% must still fail
+# A listed miss covers only its own figure: under run r09's row of 54.3%, the damaged core's 72% must still fail
 .PHONY: listed-misses-bad
 listed-misses-bad: check-utilization-bad
-	@if python3 scripts/listed_misses.py $(CHECK_DIR)/utilization_bad.log floorplan > $(CHECK_DIR)/listed_bad.log; then \
+	@if python3 scripts/listed_misses.py $(CHECK_DIR)/utilization_bad.log floorplan tests/cases/listed_misses/pending \
+	  > $(CHECK_DIR)/listed_bad.log; then \
 	  echo "a listed miss covered a worse figure"; exit 1; \
 	fi
 	@grep "over the figure listed" $(CHECK_DIR)/listed_bad.log

@@ -1,16 +1,17 @@
 #!/usr/bin/env python3
-"""Misses of one of our checks against the pending list: a FAIL line counts as open only while signoff/pending lists
-it under PREFIX_<item> with a figure that the measured one does not exceed. Any other FAIL, and any listed row that no
-FAIL matches, fails."""
+"""Misses of one of our checks against the pending list: a FAIL line counts as open only while the pending list
+(signoff/pending, or the third argument) lists it under PREFIX_<item> with a figure that the measured one does not
+exceed. Any other FAIL, and any listed row that no FAIL matches, fails."""
 import re
 import sys
 
 log_path, prefix = sys.argv[1], sys.argv[2]
+pending_path = sys.argv[3] if len(sys.argv) > 3 else "signoff/pending"
 FIGURE = re.compile(r"(-?\d+(?:\.\d+)?)%")
 
 try:
     log = open(log_path).read().splitlines()
-    pending = open("signoff/pending").read().splitlines()
+    pending = open(pending_path).read().splitlines()
 except OSError as error:
     sys.exit(f"FAIL {error}")
 
