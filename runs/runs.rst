@@ -253,6 +253,37 @@ routing.
      - 
      - 89,606 / 94,132 (r24)
      - 336.6 x 168.3 um
+   * - r26
+     - 6065043 (``r26_r27_bist_status.rst``)
+     - whole from an empty build folder with the BIST status mend and main's tree; routed with no marker; sign-off
+       FAIL on 290 nets named after instances
+     - +0.37
+     - 0
+     - 21.6
+     - 0
+     - 0
+     - 89,236 / 93,710
+     - 336.6 x 168.3 um
+   * - r26b
+     - 0fb4d60, 87fc042 (netlist simulations)
+     - r26's build folder, the final stage (hold ECO, net renames) and sign-off again: SIGNOFF PASS, 28 passed
+     - +0.37
+     - 0
+     - 21.6
+     - 0
+     - 0
+     - 89,236 / 93,710
+     - 336.6 x 168.3 um
+   * - r27
+     - 0fb4d60, moved to 314c4ee before sign-off
+     - whole from an empty build folder; the same router result as r26 (four passes, no marker); running
+     - +0.37
+     - 0
+     - 21.6
+     - 0
+     - 0
+     - 89,236 / 93,710
+     - 336.6 x 168.3 um
 
 Stage times
 -----------
@@ -325,9 +356,19 @@ routing 786 s and 106 to 159 s a hold pass, the router 5,055 s at 40.6 GB (set-u
 2,143 s, pass 2 1,135 s, pass 3 101 s, no marker), fill 169 s, extraction 42 s, the hold ECO 609 s, GDS and netlist
 20 s, and sign-off with our own checks beside it 30 minutes: SIGNOFF PASS, 28 passed, and our eleven steps passed.
 
+Run r26 ran ``make signoff`` from an empty build folder at commit 6065043, 04:54 to 07:16 UTC (2 h 22 min):
+synthesis 202 s, global placement 923 s, placement 138 s, the tree stage 958 s and 45 to 93 s a hold pass, global
+routing 760 s and 110 to 171 s a hold pass, the router 2,163 s at 41.7 GB (set-up 168 s, pass 0 753 s, pass 1 910 s,
+pass 2 301 s, pass 3 16 s, no marker), fill 195 s, extraction 43 s, the hold ECO 526 s, and sign-off with our own
+checks about 24 minutes (SIGNOFF FAIL, 20 passed). Run r26b, the final stage and sign-off again in that folder at
+0fb4d60, took 48 minutes: SIGNOFF PASS, 28 passed.
+
+Run r27 ran ``make signoff`` from an empty build folder at commit 0fb4d60 (moved to 314c4ee, whose changes touch no
+stage input, before its sign-off), from 06:56 UTC; its record is ``r26_r27_bist_status.rst``.
+
 Records: ``r01_trial_synthesis.rst``, ``r02_r04_placement.rst``, ``r05_r07_first_pass.rst``, ``r08_routed.rst``,
 ``r09_rebuild.rst``, ``r10_flow_time_trials.rst``, ``r11_router_passes.rst``,
 ``r12_current_flow_routed.rst``, ``r13_router_continuation.rst``, ``r15_whole_build.rst``,
 ``r16_r17_map_halo.rst``, ``r18_signoff.rst`` (with ``r18_eco_hold.txt``, the hold ECO's swaps as the stage wrote them),
-``r19_rebuild.rst``, ``r20_r25_clock_tree.rst``.
-Sign-off's own record of the last run's figures (r19, stage ``final``, SIGNOFF PASS; the same file as r18's) is ``signoff.csv``, written by ``signoff run --record``.
+``r19_rebuild.rst``, ``r20_r25_clock_tree.rst``, ``r26_r27_bist_status.rst``.
+Sign-off's own record of the last run's figures (r26b, stage ``final``, SIGNOFF PASS) is ``signoff.csv``, written by ``signoff run --record``.

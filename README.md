@@ -8,50 +8,50 @@ scan, March C- memory BIST under a JTAG TAP, and AHB-Lite registers.
 
 ![Routed layout](doc/routed.png)
 
-The picture is run r18's final database (stage `final`: routed, filled and after the routing-free hold ECO; run r19's
-final DEF is the same file), made by `make picture-routed` at commit 5983c0a with the filler cells left out. The SRAM row runs along the north edge in five
-facing pairs, with the two map SRAMs stacked a halo apart at its east end, and the logic fills the area below it.
+The picture is run r26b's final database (stage `final`: routed, filled, after the routing-free hold ECO and the
+net renames), made by `make picture-routed` at commit 87fc042 with the filler cells left out. The SRAM row runs
+along the north edge in five facing pairs, with the two map SRAMs stacked a halo apart at its east end, and the logic
+fills the area below it.
 
-**Status: signed off, SIGNOFF PASS for `rmsc` (run r19, commit 9f86bd6).** One `RECORD=1 make signoff` from an
-empty build folder in a clean clone of commit 9f86bd6 ran the whole flow, the hold ECO and sign-off in 3 h 14 min and
-gave SIGNOFF PASS with 28 checks passed, and our own eleven steps passed (`runs/r19_rebuild.rst`). Its final DEF and
-netlist are those of run r18 byte for byte, so every figure of run r18 (`runs/r18_signoff.rst`) holds for it. Release
-1.5 (tag `v1.5`, `doc/release-1.5.rst`) goes out from run r19's database. The RTL is frozen at commit a87fefd and the outline at 336.6 x 168.3 um (56,650 um2).
-
-**Main is ahead of the signed-off database.** Main's tree stage (`flow/cts.tcl`) builds a new pixel clock tree, with
-the clock gates as leaf drivers of the register tree, and its sign-off configuration counts each line buffer SRAM at
-0.81 mW more than its Liberty power. Neither has passed a whole `make signoff`: the new tree was judged at the tree
-stage and after global routing only (runs r20 to r25, `runs/r20_r25_clock_tree.rst`), and its last change, the SRAM
-clock buffers beside their tree net's driver (run r25), at the tree stage only. Every signed-off figure in
-this README comes from commit 9f86bd6 (run r19), and tag `v1.5` still builds that database from its own commit.
+**Status: signed off, SIGNOFF PASS for `rmsc` (run r26b, commit 0fb4d60).** The BIST status mend (commit 6065043)
+and capture timed with `scan_en` free went into a new layout with main's flow, whose pixel tree has the clock gates
+as leaf drivers of one register tree. Run r26 built it from an empty build folder at commit 6065043 and routed it with
+no marker, but sign-off could not read its netlist, since 290 nets shared their names with instances. Run r26b ran
+the final stage again in the same build folder at commit 0fb4d60, which renames those nets, and sign-off gave SIGNOFF
+PASS with 28 checks passed. Our own steps passed with the clock gate models of commit 87fc042
+(`runs/r26_r27_bist_status.rst`). Run r27, one `RECORD=1 make signoff` from an empty build folder at commit 0fb4d60
+moved to 314c4ee before its sign-off, had reached its hold ECO with the same router result as r26 when this was written. Release 1.6 (tag `v1.6`, `doc/release-1.6.rst`) goes out from this
+database. The RTL last changed at commit 6065043, and the outline is frozen at 336.6 x 168.3 um (56,650 um2).
 
 ## Targets and results
 
-Every figure below comes from run r19 (`runs/r19_rebuild.rst`: one `RECORD=1 make signoff` from an empty build folder
-at commit 9f86bd6, stage `final`, results in `build/signoff/rmsc_final/`, sign-off's figures in `runs/signoff.csv`)
-unless a row names another source. Run r18 (`runs/r18_signoff.rst`) gave the same database and the same figures.
+Every figure below comes from run r26b (`runs/r26_r27_bist_status.rst`: run r26's build folder, an empty one at
+commit 6065043, with the final stage and sign-off again at commit 0fb4d60; stage `final`, results in
+`build/signoff/rmsc_final/`, sign-off's figures in `runs/signoff.csv`) unless a row names another source. Our own
+netlist simulations ran on the same netlist at commit 87fc042.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| pixel clock, setup, every mode | 888.88 ps, slack not negative | met: worst +11.6 ps at the slow corner in the functional and BIST modes; +348.1 ps in shift and capture | sign-off `slack`, `make final-timing` |
-| hold, every mode | not negative | met: worst +0.59 ps at the fast corner (shift and capture), +0.76 ps functional and BIST; before the hold ECO, -2.06 ps on `u_window.g_word[7]` registers | sign-off `slack`, `make final-timing`, `flow/eco_hold.tcl` |
-| SRAM pins | setup and hold met | worst over all SRAM inputs: setup +216.8 ps, hold +51.5 ps (slow); +468.6 ps and +7.2 ps (fast), functional and BIST modes; estimates | `make final-timing` |
-| clock trees | port registers within 5% or 30 ps of the mean arrival; clock-pin slew at most 60 ps (typical) | 32 of 32 items; clock-pin slew at most 36.1 ps (r17: 62.3 ps on two registers); pixel clock port skew 30.1 ps against 44.4 ps; mean insertion at the slow corner pix_clk 490.6 ps (spread 83.8 ps), fab_clk 496.9 ps, tck 498.3 ps, SRAM clock pins 531.6 ps | sign-off `clocks`, `make clock-report` |
+| pixel clock, setup, every mode | 888.88 ps, slack not negative | met: worst +0.37 ps at the slow corner in the functional and BIST modes, on one resampler endpoint (`u_resampler.g_column[0].g_fir[4].u_fir.sum[4]`; the next is +7.6 ps); +326.9 ps in shift and capture | sign-off `slack`, `make final-timing` |
+| hold, every mode | not negative | met: sign-off's worst +1.11 ps; our report's worst +0.72 ps at the fast corner in capture, +2.81 ps shift, +3.01 ps functional and BIST; before the hold ECO, -1.84 ps in shift on the TAP's data register (7 leaf buffers to SLVT) | sign-off `slack`, `make final-timing`, `flow/eco_hold.tcl` |
+| `scan_en` in capture | setup and hold at the SE pins on its `tck` budget | met: 17,885 SE pins, setup +4,553.9 ps and hold +30.7 ps (slow), +4,927.2 ps and +11.7 ps (fast) | `make final-timing` (sign-off times capture with `scan_en` free) |
+| SRAM pins | setup and hold met | worst over all SRAM inputs: setup +132.8 ps, hold +77.7 ps (slow); +432.1 ps and +9.9 ps (fast), functional and BIST modes; estimates | `make final-timing` |
+| clock trees | port registers within 5% or 30 ps of the mean arrival; clock-pin slew at most 60 ps (typical) | 32 of 32 items; clock-pin slew at most 46.1 ps; pixel clock port skew 10.8 ps against 44.4 ps; mean insertion at the slow corner pix_clk 425.0 ps (spread 40.4 ps), fab_clk 429.4 ps, tck 490.0 ps, SRAM clock pins 416.5 ps | sign-off `clocks`, `make clock-report` |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | met in every mode and corner | sign-off `electrical` |
 | throughput, first to last output beat | at least 2.0 pixels a cycle | 2.0 | sign-off `goals` |
 | disparity latency | at most 12 cycles | 10 cycles | `scripts/check_latency.sh` (CI) |
-| static IR drop at the workload's power | at most 2.4% (3% at 1.25 times peak) | VDD 1.30% (8.2 mV), VSS 1.50% (9.5 mV), estimate; workload power 115.9 mW at the slow corner | sign-off `power`, `ir` |
-| SLVT share of cells | at most 32% | 5.6% of the routed cells | `make check-slvt` |
-| cells | 50,000 planned, 100,000 locked | 89,594 synthesized (sign-off's count; 89,606 by synthesis' own report), 99,981 in global routing's last cell report, with the tree, hold and repair cells | synthesis, global routing, sign-off `size` |
-| utilization at placement | 54% at RTL freeze | 54.3%, listed open | `scripts/check_floorplan.tcl` (CI in a clean clone of commit d688bb8, whose flow is run r19's) |
+| static IR drop at the workload's power | at most 2.4% (3% at 1.25 times peak) | VDD 1.51% (9.5 mV), VSS 1.19% (7.5 mV), estimate; workload power 100.3 mW at the slow corner, of which clock 12.2 mW | sign-off `power`, `ir` |
+| SLVT share of cells | at most 32% | 4.7% of the routed cells | `make check-slvt` |
+| cells | 50,000 planned, 100,000 locked | 89,236 synthesized (sign-off's count), 93,710 in global routing's last cell report, with the tree, hold and repair cells | synthesis, global routing, sign-off `size` |
+| utilization at placement | 54% at RTL freeze | 53.9% | `scripts/check_floorplan.tcl` on run r26's placed database |
 | global routing | no overflow | 0 overflow | global routing |
-| detailed routing | no violation | no marker after four passes (19,890, 5,281, 118, 0; 83 minutes); none by sign-off's checker | router, sign-off `routing` |
-| DRC and LVS of the GDS | no marker, no short | DRC: no marker in a judged rule (258 rules; 108,681 stock markers in rules that the kit's own cells break, not judged); LVS: no short, no open | sign-off `drc`, `lvs` |
-| scan | 16 chains within 2%, lockup latches | 1,046 to 1,049 flops (0.29% apart), 21 latches; shift through every chain passes on the final netlist, and fails on chain 3 alone with chain 3 cut | stitch, `make scan-shift`, `scan-shift-bad` |
+| detailed routing | no violation | no marker after four passes (18,993, 3,781, 130, 0; 36 minutes); none by sign-off's checker | router, sign-off `routing` |
+| DRC and LVS of the GDS | no marker, no short | DRC: no marker in a judged rule (258 rules; 108,897 stock markers in rules that the kit's own cells break, not judged); LVS: no short, no open | sign-off `drc`, `lvs` |
+| scan | 16 chains within 2%, lockup latches | 1,047 to 1,049 flops (0.19% apart), 22 latches; shift through every chain passes on the final netlist, and fails on chain 3 alone with chain 3 cut | stitch, `make scan-shift`, `scan-shift-bad` |
 | memory BIST through the TAP | all twelve SRAMs pass; a fault is located | passes on the routed netlist; the planted fault reports macro 3, address 77, bit 5 | `make bist-netlist`, `bist-netlist-fault` |
 | bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 17 of 17 items; lines 99.8%, branches 97.2%; mutants 96.7% and 95% (mutants 28 and 105 survive, listed) | sign-off |
 | gate-level simulation, equivalence | bench on both netlists; final equals synthesized | pass (24 of 24; equiv and rtl 6 of 6) | sign-off |
-| flow time | `make signoff` whole inside a session, aim 6 hours | 3 h 14 min whole from an empty build folder: synthesis 209 s, global placement 1,002 s, tree 890 s, global routing 786 s, router 5,055 s (40.6 GB), hold ECO 609 s, sign-off with our own checks 30 minutes | run r19 |
+| flow time | `make signoff` whole inside a session, aim 6 hours | run r26: 2 h 22 min from an empty build folder to the end of sign-off: synthesis 202 s, global placement 923 s, tree 958 s, global routing 760 s, router 2,163 s (41.7 GB), hold ECO 526 s, sign-off with our own checks 24 minutes | runs r26, r27 |
 | four modes at two corners after routing | SIGNOFF PASS | SIGNOFF PASS, 28 passed (lock, size, structure, design, bench, coverage, equiv, rtl, gatesim, crossings, placement, lvs, grid, power, drc, macros, mutants, electrical, parasitics, corners, slack, ir, constrained, exceptions, clocks, sdc, routing, goals) | sign-off |
 
 Power, IR drop and every slack at an SRAM pin are estimates, since they rest on the typical-only SRAM Liberty and the
@@ -59,16 +59,44 @@ specification's SRAM power figures.
 
 ## What is closed and what is open
 
-Closed: specification, interface and design review; bit-exact reference model; full RTL at size, frozen; a
-self-checking testbench with coverage and mutants, in CI; constraints for the four modes; the flow through `make`
-from the RTL to GDS; the frozen outline; detailed routing with no marker; LVS and DRC; timing in every mode at both
-corners, clock trees and the electrical rules; SIGNOFF PASS for `rmsc` from one `make signoff` on an empty build folder (run r19, the same database as run r18); scan shift and memory
-BIST simulations on the routed netlist, each seen to fail on a bad input; scan, SLVT, utilization, latency, routed
-timing and power-comparison checks of our own, each seen to fail on a bad input; the routing-free hold ECO as a flow
-stage (`flow/eco_hold.tcl`) and the listed-swap stage (`flow/eco_swap.tcl`, seen to stop on a swap that would change
-the layout); the hand-off views (`make handoff`: GDS, LEF, Liberty at both corners, netlists, SPEF, a standalone SDC
-for each mode and corner), each read back and seen to fail on a damaged view, built from run r19's database (release
-1.5).
+Closed: specification, interface and design review; bit-exact reference model; full RTL at size; a self-checking
+testbench with coverage and mutants, in CI; constraints for the four modes; the flow through `make` from the RTL to
+GDS; the frozen outline; detailed routing with no marker; LVS and DRC; timing in every mode at both corners, clock
+trees and the electrical rules; SIGNOFF PASS for `rmsc` (run r26b); scan shift and memory BIST simulations on the
+routed netlist, each seen to fail on a bad input; scan, SLVT, utilization, latency, routed timing, net name and
+power-comparison checks of our own, each seen to fail on a bad input; the routing-free hold ECO as a flow stage
+(`flow/eco_hold.tcl`) and the listed-swap stage (`flow/eco_swap.tcl`, seen to stop on a swap that would change the
+layout); the hand-off views (`make handoff`: GDS, LEF, Liberty at both corners, netlists, SPEF, a standalone SDC for
+each mode and corner), each read back and seen to fail on a damaged view, built from run r26b's database (release
+1.6).
+
+What runs r26 and r27 closed (`runs/r26_r27_bist_status.rst`):
+
+- BIST status at `pix_rst_n`: the BIST fields of `STATUS`, `BIST_FAIL` and `STRIPES` read 0 once the reset has
+  crossed to `fab_clk` and stay 0 through the release (the crossing's held count clears on the synchronized pixel
+  reset). The bench test `bist_reset` fails on the RTL before commit 6065043 and passes after it.
+- `BIST_STATUS` captures pass only together with done, so no capture reads pass without done. The bench test
+  `bist_capture` sweeps Capture-DR in 44 ps steps across the end of a run and fails on the RTL before 6065043.
+  `make bench-bad` keeps both failures as damaged copies of the RTL.
+- `scan_en` is timed in capture, where it is now free, by sign-off and by the flow's capture hold passes. The routed
+  timing report prints its worst SE slack at both corners, and `make final-timing-bad` has a summary whose only miss
+  is that line.
+- Documents: the interface specification and integration notes give the clock relation (`fab_clk` no faster than
+  `pix_clk`), the events that `pix_rst_n` may lose, the crossing time into `STATUS` and `STRIPES`, `STRIPES` after
+  each reset, the configuration window's reference edge, `BIST_ACTIVE`, unused bits, `BIST_CTRL` at Capture-DR and a
+  request cleared before its run, Test-Logic-Reset by TMS, and a bound on the BIST time.
+- Layout: main's pixel tree (clock gates as leaf drivers of one register tree, runs r20 to r25) routed and signed
+  off for the first time. Against release 1.5 (run r19) the clock power of the workload fell from 28.2 to 12.2 mW and
+  the total from 115.9 to 100.3 mW, with each line buffer SRAM now counted at 3.99 to 4.01 mW; the pixel tree spread
+  fell from 83.8 to 40.4 ps; global routing ends with 93,710 cells against 99,981; the router needs 36 minutes
+  against 84.
+- Placement at 53.9% of the core, inside the 54% from which the outline was frozen (r19: 54.3%).
+- The final stage renames the 290 nets that the tree stage names after their buffers (`flow/net_names.tcl`, with
+  `make net-names-bad`), and the netlist simulations have models for every clock gate strength.
+
+ECO scripts that this layout does not need stay in the tree, outside the build and CI: the threshold-flavour swap
+lists `flow/eco_swaps/r12.txt` (run at commit c02e24f on run r12's database), `r15.txt` (commit 2ad2904, run r15's
+database) and `r17.txt` (commit 5d4331d, run r17's database), each taken by `make SIGNOFF_STAGE=NAME_swap`.
 
 What runs r16 to r19 closed (`runs/r16_r17_map_halo.rst`, `runs/r18_signoff.rst`, `runs/r19_rebuild.rst`):
 
@@ -114,31 +142,24 @@ What runs r09 to r15 closed by class (`runs/r09_rebuild.rst`, `runs/r11_router_p
   BIST pass on the routed netlist with their bad cases.
 - Power and IR drop run inside the whole sign-off run and pass.
 
-Open (each in `signoff/pending` with its figure):
+Open (each in `signoff/pending` with its figure, unless it says otherwise):
 
-- Hold margin: +0.59 ps at the fast corner after the ECO. The routing-free ECO only swaps threshold flavours; the ECO
-  stage that adds cells has not run on a routed database.
-- Placement at 54.3% against the 54% of the frozen outline; the outline stays as frozen.
-- CI time: 22 and 28 minutes in clean clones of this landing's commits and 32 minutes on the last landing, against an aim of 20; synthesis, global placement and placement run in a
-  row, and global placement spends most of its time in one single-threaded step that takes ABC's buffers out again;
-  without that step (run r12b) the tree stage misses setup by 137.5 ps.
-- The vertical colour leak of the resampler (design review S1); 89,606 cells against the planned 50,000 (99,981 after
-  global routing, inside the locked 100,000 for synthesized cells); mutant 28, which only moves a synchronizer's
-  latency and which the bench cannot reach without looking inside the design; mutant 105, equivalent by a hand
-  argument that a formal attempt closed only for one stripe width.
-- Power model: sign-off counts each line buffer SRAM at 3.91 to 3.94 mW against the plan's 4.0 mW (0.8 mW short in
-  all, under 0.02 point of IR drop). Main's configuration now adds 0.81 mW, which no whole run has used
-  (`sram_power_model`).
-- Clock tree (issue of power and area recovery, runs r20 to r25, `runs/r20_r25_clock_tree.rst`): main's new pixel
-  tree was judged at the tree stage and after global routing only. Against r19's flow read the same way, its clock
-  group estimate (every gate open) fell from 32.3 to 13.1 mW at the tree stage, global routing ends with 94,132
-  cells against 99,981, and setup holds (+10.0 ps in the flow session); hold buffers fell from 4,507 to 2,422 over
-  both stages (r23), short of the aim of 2,072 (`gate_copy_hold`). The tree-stage spread was 98.7 ps against
-  89.2 ps, because the SRAM clock buffers' wires loaded the tree; with those buffers beside their tree net's driver
-  (r25, main's flow) it is 64.9 ps, still over the aim of 50 ps (`pixel_tree_skew`), and r25's global routing has not
-  been seen. Detailed routing, the hold ECO
-  and sign-off have not run on it, so the aims measured there (clock power in the workload, spread and hold at the
-  final database) are open until one whole `make signoff` at main's commit.
+- Setup margin: +0.37 ps at the slow corner on one resampler endpoint, against +11.6 ps in release 1.5. The target
+  (not negative) is met; the timing ECO stage that adds cells has not run on a routed database (`eco_not_run`).
+- Hold margin: sign-off's +1.11 ps and our report's +0.72 ps at the fast corner, after the hold ECO's seven swaps
+  for a -1.84 ps shift miss on the TAP's data register.
+- Hold buffers: 2,254 at the tree stage and 238 after global routing (2,492) against release 1.5's 4,145 at the tree
+  stage (`gate_copy_hold`).
+- CI time: 22 and 28 minutes in clean clones of earlier commits, against an aim of 20; synthesis, global placement
+  and placement run in a row, and global placement spends most of its time in one single-threaded step.
+- The vertical colour leak of the resampler (design review S1); 89,236 synthesized cells against the planned 50,000
+  (inside the locked 100,000); mutant 28, which only moves a synchronizer's latency and which the bench cannot reach
+  without looking inside the design; mutant 105, equivalent by a hand argument that a formal attempt closed only for
+  one stripe width.
+- Global routing's mode sessions put setup below the flow's session (`grt_mode_setup`), and routing took a further
+  6.5 ps from the worst path (r26: +6.9 ps after global routing, +0.37 ps routed).
+- The tree stage names each free-cluster buffer and its output net alike; the final stage renames the nets, and the
+  tree stage itself is unchanged until its next layout (not in the pending list, since nothing fails).
 
 Only SIGNOFF PASS from `signoff run` counts as signed off; nothing in this repository stands in for it.
 
@@ -151,8 +172,8 @@ the project's sign-off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command (`scripts/ci.sh`, independent steps side by side on pinned cores): model tests, four-state start and its bad case, latency and its bad case, sign-off of function (lock, design, bench, coverage, mutants), the flow through placement with placed timing, IR drop and the floorplan check, utilization, SLVT, scan and pending-list checks with their bad cases, the power comparison and its bad case, and `signoff run --early` on the placed database |
-| `make signoff` | the whole level to GDS, then `signoff run signoff/rmsc.toml` and our own checks on the routed design beside it: routed timing in every mode at both corners, SLVT, clock report, scan shift and BIST on the routed netlist with their bad cases, four-state (`scripts/signoff.sh`) |
-| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `final`, `eco` | flow stages, each with its database under `build/rmsc/`; `route` is the whole detailed router in one session, pass by pass (`ROUTE_BUDGET_S=N` or `ROUTE_PASSES=N` writes its database after N seconds or N passes and fails the stage), `final` adds fill (`filled.odb`), runs the routing-free hold ECO on it (`flow/eco_hold.tcl`, one session a mode; `final.odb`, its swaps in `build/flow/reports/eco_hold_MODE.txt`), writes the GDS and the netlist and reports routed timing in every mode at both corners, and `eco` is the timing ECO that adds cells and routes them; `route_first` is the router's first pass alone, filled as `first.odb` |
+| `make signoff` | the whole level to GDS, then `signoff run signoff/rmsc.toml` and our own checks on the routed design beside it: routed timing in every mode at both corners (with `scan_en`'s SE slack in capture), SLVT, clock report, scan shift and BIST on the routed netlist with their bad cases, four-state and the net renames' bad case (`scripts/signoff.sh`) |
+| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `final`, `eco` | flow stages, each with its database under `build/rmsc/`; `route` is the whole detailed router in one session, pass by pass (`ROUTE_BUDGET_S=N` or `ROUTE_PASSES=N` writes its database after N seconds or N passes and fails the stage), `final` adds fill (`filled.odb`), runs the routing-free hold ECO on it (`flow/eco_hold.tcl`, one session a mode; its swaps in `build/flow/reports/eco_hold_MODE.txt`) and renames the nets that share a name with an instance (`flow/net_names.tcl`), giving `final.odb`, writes the GDS and the netlist and reports routed timing in every mode at both corners, and `eco` is the timing ECO that adds cells and routes them; `route_first` is the router's first pass alone, filled as `first.odb` |
 | `make route-continue`, `route-continue-bad` | the router continued on a routed database that a budget left with markers (`ROUTE_IN`, its marker report `ROUTE_MARKERS`, schedule entry `ROUTE_FROM`; run r13), and its two bad cases (a global route without wires, a missing marker report) |
 | `make signoff SIGNOFF_STAGE=first`, `SIGNOFF_STAGE=eco` | the same on the router's first pass with fill (`first.odb`, results in `build/signoff/rmsc_first/`) or on the timing ECO's database, in place of the routed one (`build/signoff/rmsc_final/`); any other name takes `build/rmsc/NAME.odb` as it lies, as runs r11 and r12 did with `r11` and `r12`, and `NAME_swap` is `NAME.odb` after the threshold-flavour swaps of `flow/eco_swaps/NAME.txt` (`flow/eco_swap.tcl`, no routing; `make eco-swap-bad` shows it stopping on a swap that would change the layout); `make handoff` and the pictures take the same variable |
 | `make timing`, `make ir` | placed timing in the four modes, static IR drop on the placed grid |
@@ -160,7 +181,7 @@ the project's sign-off.
 | `make scan-shift`, `bist-netlist`, `bist-netlist-fault`, `four-state` | scan shift, memory BIST and four-state simulations |
 | `make power-compare`, `make power-sources` | workload against BIST power, and the bump feed points for sign-off |
 | `make handoff` | the hand-off views of the routed database in `build/handoff/`, each read back (`handoff-check-bad` shows each read-back failing on a damaged view) |
-| `make final-timing-bad`, `bench-bad`, `listed-misses-bad` | bad cases of the routed timing check (run r08's summary with negative slack, run r15's with a miss printed as -0.0), the testbench's own checks and the pending-list matching of our floorplan check |
+| `make final-timing-bad`, `net-names-bad`, `bench-bad`, `listed-misses-bad` | bad cases of the routed timing check (run r08's summary with negative slack, run r15's with a miss printed as -0.0, and one whose only miss is `scan_en`'s hold), of the final stage's net renames (an instance named after a port net), of the testbench's own checks and of the pending-list matching of our floorplan check |
 | `make cases`, `make picture`, `make picture-routed` | test cases from the model, the placed and the routed layout pictures |
 
 `build/` may be a link to a folder outside the checkout; a stage is redone when the content of its inputs changes.
