@@ -44,8 +44,9 @@ Clock trees
 The tree builder alone treats every clock gate as the root of a tree of its own. In release 1.5 it built two levels
 of ``BUFx12`` below each of 916 gate copies and hung the copies on the free tree about 76 ps ahead of their
 registers, so tree buffers took two thirds of the clock power and most hold buffers sat on transfers between copies
-(``runs/r20_r25_clock_tree.rst``). The flow on main builds the tree down to leaf clusters instead, with these steps
-around the builder.
+(``runs/r20_r25_clock_tree.rst``). The flow builds the tree down to leaf clusters instead, with these steps around the
+builder. Release 1.6 (run r26b) is built this way, with 1,119 gated and 290 free clusters, and its workload draws
+12.2 mW of clock power against release 1.5's 28.2 mW.
 
 Every register of the pixel and fabric trees is put in a cluster of at most 24 registers within 30 um, bisected by
 place, and the cluster gets its own driver: a copy of its clock gate (``ICGx5``) or, for free registers, a ``BUFx5``.

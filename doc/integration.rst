@@ -8,12 +8,13 @@ disparity map. Configuration sits on an AHB-Lite slave at 533 MHz, and productio
 BIST under the block's own JTAG TAP at 100 MHz. The ISP carries two instances and gives each a stripe in turn.
 
 The outline is 336.6 by 168.3 um (56,650 um2), with the SRAMs in one row along the north edge and the logic below them.
-Run r19's database (stage ``final``, the database of release 1.5) gives SIGNOFF PASS, and the block is signed off on
-it. Run r19 rebuilt run r18's database byte for byte from an empty build folder, so the figures on this page, read
-from run r18, hold for it as they stand. Pin and strap positions come from run r18's abstract, port timing, power
-and IR drop from the sign-off run on its database, the SDC and timing model figures from the hand-off views written
-from it, and the clock, scan and BIST figures from our own checks on the same database and its netlist. Open items are listed in the block's front page (RMSC remosaic engine, section What is
-closed and what is open).
+Run r26b's database (stage ``final``, the database of release 1.6) gives SIGNOFF PASS, and the block is signed off
+on it. Run r26b is run r26's layout with the final stage run again at commit 0fb4d60, which renames the nets that
+shared their names with instances. Run r27 rebuilt the same database byte for byte with one ``make signoff`` from an
+empty build folder. Pin and strap positions come from its abstract, port timing, power and IR drop from
+the sign-off run on it, the SDC and timing model figures from the hand-off views written from it, and the clock, scan
+and BIST figures from our own checks on the same database and its netlist. Open items are listed in the block's front
+page (RMSC remosaic engine, section What is closed and what is open).
 
 Ports and budgets
 -----------------
@@ -68,16 +69,17 @@ In scan shift and capture every port is timed against ``tck`` at 40% of its peri
 ``BUFx2_ASAP7_75t_L`` driving each input and 10 fF on each output. What the ports carry, cycle by cycle, is in the
 interface specification.
 
-The pins lie in short groups. In run r18's abstract the pixel input, its clock and its reset are on M4 at 68.3 to
+The pins lie in short groups. In run r26b's abstract the pixel input, its clock and its reset are on M4 at 68.3 to
 73.9 um up the west edge, and the Bayer output is on M4 at 64.7 to 69.9 um up the east edge. On the south edge, on M5,
 the AHB group spans 165.5 to 182.4 um from the west corner and the test group 201.2 to 208.7 um.
 
-On run r18's database every port path meets setup and hold in every mode at the slow, typical and fast corners, and
+On run r26b's database every port path meets setup and hold in every mode at the slow, typical and fast corners, and
 sign-off's slack check passed all 96 of its items. The smallest setup margins at the ports are at the slow corner in
-the functional and BIST modes. They are 24.4 ps from the ``m_axis_tdata`` registers to their pins, 41.7 ps from
-``m_axis_tready`` into the ``m_axis_tuser`` register and 80.9 ps on the bound from ``pix_rst_n`` to
-``m_axis_tvalid``. The smallest hold margin at a port is 11.6 ps in shift and capture (``ahb_hwrite``, fast corner)
-and 22.0 ps in the functional and BIST modes (``m_axis_tready``, fast corner).
+the functional and BIST modes. They are 46.9 ps from ``m_axis_tready`` into an ``m_axis_tdata`` register, 51.9 ps
+from ``s_axis_tvalid`` into the input stream's row counter, 65.9 ps from the ``m_axis_tdata`` registers to their pins
+and 67.9 ps on the bound from ``pix_rst_n`` to ``m_axis_tvalid``. The smallest hold margin at a port is 2.4 ps in
+shift and capture (``ahb_hwdata``, fast corner) and 7.6 ps in the functional and BIST modes (``s_axis_tuser``, fast
+corner).
 
 Clocks
 ------
@@ -95,25 +97,25 @@ qualified by one, and is bounded inside the block.
      - frequency
      - period
      - setup uncertainty
-     - mean insertion delay, slow corner (run r18)
+     - mean insertion delay, slow corner (run r26b)
    * - ``pix_clk``
      - 1.125 GHz
      - 888.88 ps
      - 26.7 ps
-     - 490.6 ps at the registers (83.8 ps spread), 531.6 ps at the SRAM clock pins
+     - 425.0 ps at the registers (40.4 ps spread), 416.5 ps at the SRAM clock pins
    * - ``fab_clk``
      - 533 MHz
      - 1,876.1 ps
      - 56.3 ps
-     - 496.9 ps
+     - 429.4 ps
    * - ``tck``
      - 100 MHz
      - 10,000 ps
      - 300 ps
-     - 498.3 ps
+     - 490.0 ps
 
 Hold uncertainty is 8 ps on every clock, and on-chip variation is 5%. The insertion delays were reported on run
-r18's final database with placement estimates for the wires. The fabric tree is delayed on purpose to match the pixel
+r26b's final database with placement estimates for the wires. The fabric tree is delayed on purpose to match the pixel
 tree, so that the two agree in test mode, where both run on ``tck``. ``tdo`` and ``tdo_en`` change on the falling
 edge of ``tck``.
 
@@ -209,14 +211,14 @@ lies from 65 to 256 and no highlight clips, and ``INV`` is its reciprocal (65536
 
 Output starts once the first six rows of a stripe have been written, and the last five rows drain with no input. A new
 stripe's first beat is taken only once the window has read the previous stripe's last column pair. From the first
-output beat of a stripe to its last the block sustains two pixels a cycle (2.0 in the workload of run r18's
+output beat of a stripe to its last the block sustains two pixels a cycle (2.0 in the workload of run r26b's
 sign-off), and a sink that drops ``m_axis_tready`` for ``n`` cycles costs ``n`` cycles.
 
 Power
 -----
 
 The block's supply pins are its VDD and VSS straps on M8 and M9, which carry power only. Coordinates below are strap
-centres from the block's south-west corner, read from the abstract of run r18's final database.
+centres from the block's south-west corner, read from the abstract of run r26b's final database.
 
 =====  ==========  ======  ==========================  ==========================  ===============
 layer  direction   width   VDD centres                 VSS centres                 straps per net
@@ -241,15 +243,15 @@ and nothing else.
 The specification limits the static drop to 3% per rail at 1.25 times peak power. Static drop is linear in current, so
 this is 2.4% at peak. The limit covers the whole path from the supply to the cells, and the drop of the levels above
 the block, up to its bump feed points, adds to the block's own. Peak power is that of the remosaic workload, which our
-power comparison finds above concurrent BIST on all twelve SRAMs. Sign-off's power and IR checks of run r18 (inside the
-whole sign-off run on its database) measured 115.9 mW at the slow corner (45.5 mW of it in the SRAMs), about 184 mA at
+power comparison finds above concurrent BIST on all twelve SRAMs. Sign-off's power and IR checks of run r26b (inside the
+whole sign-off run on its database) measured 100.3 mW at the slow corner (46.3 mW of it in the SRAMs), about 159 mA at
 0.63 V. The drop was computed with ideal supplies at the bump feed points.
 
 =====  ======================  ==================  ========================
-rail   block, run r18          limit at peak       left for the levels above
+rail   block, run r26b         limit at peak       left for the levels above
 =====  ======================  ==================  ========================
-VDD    8.21 mV, 1.30%          15.1 mV, 2.4%       6.9 mV, 1.10%
-VSS    9.45 mV, 1.50%          15.1 mV, 2.4%       5.7 mV, 0.90%
+VDD    9.51 mV, 1.51%          15.1 mV, 2.4%       5.6 mV, 0.89%
+VSS    7.48 mV, 1.19%          15.1 mV, 2.4%       7.6 mV, 1.21%
 =====  ======================  ==================  ========================
 
 All three columns are at peak power. At 1.25 times peak each figure is 25% higher, and the shares stay the same. The
@@ -316,17 +318,17 @@ read 0. The same done and pass also show in ``STATUS`` over AHB, and the fail bi
 
 SRAMs 0 to 9 are the line buffers ``u_lb0`` to ``u_lb9`` (bits 0 to 127), and 10 and 11 the map SRAMs ``u_map0`` and
 ``u_map1`` (bits 0 to 31). The SRAMs have no spare rows or columns, so a failing SRAM is logged by address and bit and
-the part is rejected. In run r18 the BIST simulation on the final netlist passed on all twelve SRAMs. With bit 5 of
+the part is rejected. In run r26b the BIST simulation on the final netlist passed on all twelve SRAMs. With bit 5 of
 word 77 stuck at 1 in the model of ``u_lb3`` it reported SRAM 3 failing at address 77, bit 5, and the other eleven
 passing.
 
 Scan
 ~~~~
 
-The block has full scan on 16 chains, ordered by placement and stitched after global placement. In run r18 they hold
-16,766 scan flops, 1,046 to 1,049 on each chain (0.29% apart), so a full load takes 1,049 shifts, about 10.5 us at
-100 MHz. A lockup latch (``DLLx1``) sits wherever a chain changes clock domain. There are 21 in run r18, two each on
-chains 5 to 8 and 10 and one on each other chain, and four of them are upsized to ``DLLx2`` in its final netlist.
+The block has full scan on 16 chains, ordered by placement and stitched after global placement. In run r26b they hold
+16,766 scan flops, 1,047 to 1,049 on each chain (0.19% apart), so a full load takes 1,049 shifts, about 10.5 us at
+100 MHz. A lockup latch (``DLLx1``) sits wherever a chain changes clock domain. There are 22 in run r26b, two each on
+chains 4 to 9 and one on each other chain, and two of them are upsized to ``DLLx2`` in its final netlist.
 Kept off the chains are the two flops of the pixel reset synchronizer and the eleven TAP flops that ``trst_n`` resets.
 Every chain ends on a run of ``tck`` flops of the TAP, so ``scan_out`` is launched on ``tck`` in every mode.
 
@@ -334,15 +336,14 @@ Every scan flop (``SDFHx1``) passes its inverted output to the next, so ``scan_o
 ``scan_in`` inverted when the chain length is odd. Lockup latches do not invert.
 
 =======  ===========================  ==============================
-length   chains (run r18)             ``scan_out`` against ``scan_in``
+length   chains (run r26b)            ``scan_out`` against ``scan_in``
 =======  ===========================  ==============================
-1,046    2                            true
-1,047    4, 6, 12                     inverted
-1,048    0, 3, 7 to 11, 13, 14        true
-1,049    1, 5, 15                     inverted
+1,047    0, 4, 6, 8, 12               inverted
+1,048    1, 2, 5, 9 to 11, 13, 14     true
+1,049    3, 7, 15                     inverted
 =======  ===========================  ==============================
 
-The stitch writes each chain's length, latch count and parity to its chain report. In run r18 a shift through every
+The stitch writes each chain's length, latch count and parity to its chain report. In run r26b a shift through every
 chain of the final netlist passed (2,181 shifts), and the same netlist with chain 3 cut 500 flops before
 ``scan_out[3]`` failed on chain 3 alone. The shift simulation holds all three resets inactive. No ATPG patterns have
 been made for the block, and capture has been timed but not simulated.
@@ -389,19 +390,19 @@ The block's own SDC counts every port budget from the mean clock arrival at the 
 of the sign-off tool that picks a reference register near the mean. The standalone SDC cannot call it, so each delay
 is written out as the budget plus that register's clock arrival with parasitics, late for ``-max`` and early for
 ``-min``: input delays add the arrival and output delays subtract it. The arrival differs by corner, hence one file a
-corner. For example, on the database of release 1.5 (run r19, the same as run r18) in the functional mode at the slow corner the
-``pix_clk`` reference arrives at 424.6 ps early and 486.9 ps late, so the ``s_axis_*`` input delay is
-400 + 486.9 = 886.9 ps (max) and 0 + 424.6 ps (min), and the Bayer output delay is 578 - 486.9 = 91.1 ps (max). The
-bound from ``pix_rst_n`` to the two handshake outputs ignores clock latency in the block's SDC and is rewritten the
-same way in the functional and BIST files, at 888.88 - 486.9 = 402.0 ps. ``build/handoff/sdc_derivation.txt`` lists every substituted value
-with its reference register. The numbers hold for the database they were written from, so the files are rebuilt with
-every new database.
+corner. For example, on the database of release 1.6 (run r26b) in the functional mode at the slow corner the ``pix_clk``
+reference arrives at 381.8 ps early and 438.3 ps late, so the ``s_axis_*`` input delay is 400 + 438.3 = 838.3 ps
+(max) and 0 + 381.8 ps (min), and the Bayer output delay is 578 - 438.3 = 139.7 ps (max). The bound from
+``pix_rst_n`` to the two handshake outputs ignores clock latency in the block's SDC and is rewritten the same way in
+the functional and BIST files, at 888.88 - 438.3 = 450.6 ps. ``build/handoff/sdc_derivation.txt`` lists every
+substituted value with its reference register. The numbers hold for the database they were written from, so the files
+are rebuilt with every new database.
 
 The read-back places a wrapper that instantiates the block from its LEF and Liberty in OpenROAD, routes its ports and
 times it, and times the netlist and SPEF against each standalone SDC, whose slacks must equal the block's own within
 rounding. Each read-back fails on a damaged view (``make handoff-check-bad``). The timing model covers the functional
 mode only, has no power data and no derate inside, and gives each output one delay table from its longest path, so
-hold at ``ahb_hrdata`` reads 98.6 to 302.0 ps optimistic there at the slow corner (run r18). Nine ``ahb_hrdata`` bits
+hold at ``ahb_hrdata`` reads 108.2 to 339.0 ps optimistic there at the slow corner (run r26b). Nine ``ahb_hrdata`` bits
 that are tied low have no arc.
 
 Estimates from the SRAM models
@@ -411,7 +412,8 @@ The kit's SRAM views have a single, typical corner (0.7 V, 25 C), and the slow a
 constraints derate SRAM cell delays by 10% either way, twice the margin of the standard cells. Every slack at an SRAM
 pin is therefore an estimate.
 
-Power and IR drop rest on the specification's per-SRAM figures. Each 256x128 counts 4.0 mW in the workload, its
-Liberty power of 3.27 mW plus 0.73 mW. Each 256x32 counts its Liberty power, about 3.2 mW at full clock, which is more
-than the specification's 1.5 mW. The activity comes from a simulation without cell delays, so glitch power is left
-out. The power of run r18 (115.9 mW) and its drops (1.30% and 1.50%) are estimates for these reasons.
+Power and IR drop rest on the specification's per-SRAM figures. Each 256x128 counts 3.99 to 4.01 mW in the workload of
+run r26b, its Liberty power of 3.18 to 3.20 mW plus 0.81 mW. Each 256x32 counts its Liberty power, about 3.2 mW at
+full clock, which is more than the specification's 1.5 mW. The activity comes from a simulation without cell delays,
+so glitch power is left out. The power of run r26b (100.3 mW) and its drops (1.51% and 1.19%) are estimates for these
+reasons.

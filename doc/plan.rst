@@ -256,7 +256,7 @@ controller's requests and the collar compares its read register with the expecte
 
 Synthesis merges the ten line buffers' address and write-data input registers into one set of 259 flops, because
 the ten collars register the same signals. The merge is kept. The registers are equal by function, and the BIST mode
-meets setup and hold at every SRAM pin at both corners with them (run r19, below). Each macro keeps its own compare,
+meets setup and hold at every SRAM pin at both corners with them (run r26b, below). Each macro keeps its own compare,
 pass and fail flag and first-fail log, so BIST still reports every macro on its own. Keeping the sets apart would cost
 about 1,500 flops and 0.8 points of utilization over the frozen outline.
 
@@ -323,7 +323,8 @@ Floorplan
 The block is a 2:1 rectangle of 336.6 x 168.3 um (56,650 um2), long side east-west, fixed at RTL freeze. The ten line
 buffers stand in one row along the north edge, the two map SRAMs are stacked at the east end of that row, and the logic
 fills the core below and between them. Pins sit on the edge of their interface, so pixels enter in the west and leave in
-the east. The figures below come from run r19, the released database, unless a line names another run.
+the east. The figures below come from run r26b, the released database, whose placement is run r26's, unless a line names
+another run.
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -335,30 +336,29 @@ um2 of cells, taps and macros, scan stitching and repair included, and reached 5
 of about (``W`` - 4.32) x (``W`` / 2 - 4.32), which reaches that area at ``W`` = 336.2 um. The outline was set at 336.6
 um.
 
-From run r09 on, synthesis leaves out five AO and OA masters (RMSC physical implementation, section Scan). That gives
-89,606 cells in run r19 against 87,856 in runs r07 and r08, and 243 um2 more at placement than run r06. The placer
-reports the total to the square micron, and the standard cells take what the macros and taps leave of it:
+From run r09 on, synthesis leaves out five AO and OA masters (RMSC physical implementation, section Scan). On the RTL
+of commit 6065043 that gives 89,236 cells in run r26, against 87,856 in runs r07 and r08, and 19 um2 less at placement
+than run r06:
 
 ================================  ======  ==========
-placed in run r19                 count   area (um2)
+placed in run r26                 count   area (um2)
 ================================  ======  ==========
 ``fakeram_256x128``, 16.72 x 84   10      14,044.8
 ``fakeram7_256x32``, 8.36 x 42    2       702.2
-standard cells                    89,515  14,568
-tap and end cap cells             9,494   276.9
-total                                     29,592
+standard cells                    88,885  14,306.6
+tap and end cap cells             9,494   276.8
+total                                     29,330.4
 core, 332.26 x 163.89 um                  54,454.4
-utilization                               54.3%
+utilization                               53.9%
 ================================  ======  ==========
 
-The die area stays inside the specification's frozen range (56,600 to 56,700 um2), but the utilization is 0.3 point over
-54%. Our floorplan check (``make check-floorplan``) missed that item alone on run r16's placed database, which has the
-current floorplan and the same utilization. The miss stands as an open item in the pending list
-(``floorplan_utilization``), and the outline stays as frozen.
+The die area stays inside the specification's frozen range (56,600 to 56,700 um2), and the utilization is just under
+54%. Our floorplan check (``make check-floorplan``) passes every item on run r26's placed database. Up to release
+1.5 the placement took 29,592 um2 (54.3%, runs r16 to r19), and the check missed that item alone.
 
-The rows that remain after the macros and their halos cover 35,615 um2. The logic fills 41.7% of them (run r09, whose
-placement has the same cell area as r19's), against the placer's target density of 0.60. The rows below the SRAM row
-(25,778 um2) hold 11,285 um2 of cells, and those between the macros (9,837 um2) hold 3,560 um2.
+The rows that remain after the macros and their halos cover 35,615 um2. In run r09, whose standard cells took 14,568 um2
+against run r26's 14,307, the logic fills 41.7% of them, against the placer's target density of 0.60. The rows below
+the SRAM row (25,778 um2) hold 11,285 um2 of cells, and those between the macros (9,837 um2) hold 3,560 um2.
 
 SRAM row
 ~~~~~~~~
@@ -386,7 +386,7 @@ north edge of the row                      165.84 um, 0.21 um below the core's e
 The gap is what the core width leaves once the five pairs and the maps are placed, spread evenly west of each pair:
 (332.26 - 5 x (2 x 16.72 + 12) - 12 - 8.36) / 5 = 16.94 um. The plan allowed channels of 10 to 15 um. At 12 um a channel
 keeps 8 um of rows between the two halos for the cells at the pins. Its vertical tracks (333 on M3, 250 on M5 and 187 on
-M7) outnumber the 534 signal pins of a pair, and M5 to M7 also pass over the macros. Run r19 placed the macros at these
+M7) outnumber the 534 signal pins of a pair, and M5 to M7 also pass over the macros. Run r26b has the macros at these
 lower-left corners:
 
 ==========  ===========  ======  ======  =========
@@ -412,7 +412,7 @@ macro's M4 obstruction, where wide M4 needs 0.072 um; it was the one marker that
 
 Placement has no regions or fences, so the timing-driven placer decides where each unit goes. Synthesis flattens the
 design and renames most cells, and the table below counts only the cells that keep their unit's name, mostly registers
-(medians in run r19's final database). The interpolator and the output FIFO settle at the east end and the register
+(medians in run r26b's final database). The interpolator and the output FIFO settle at the east end and the register
 block along the south edge, as the plan has them. The estimator settles under the western pairs rather than beside the
 map SRAMs, the TAP near the middle of the block rather than at its south edge, and the resampler and the window spread
 along most of the width.
@@ -420,14 +420,14 @@ along most of the width.
 =================  =====  ================  ================
 unit               cells  median x (um)     median y (um)
 =================  =====  ================  ================
-``u_in_stream``    477    70                129
-``u_window``       2,765  136               91
-``u_disparity``    2,332  53                41
-``u_resampler``    6,665  147               51
-``u_interp``       1,740  276               23
-``u_out_stream``   161    285               29
-``u_regs``         243    129               10
-``u_tap``          216    156               72
+``u_in_stream``    496    72                132
+``u_window``       2,813  137               89
+``u_disparity``    2,344  53                39
+``u_resampler``    6,779  149               51
+``u_interp``       1,740  273               20
+``u_out_stream``   161    320               27
+``u_regs``         243    121               8
+``u_tap``          216    156               67
 =================  =====  ================  ================
 
 Pins
@@ -437,7 +437,7 @@ Every pin lies on the edge of its interface. The west and east groups stay below
 halo. Each group is kept together and in order, with at least four tracks between pins.
 
 =================  ======  =====  ===================  ====================  ============
-interface          edge    layer  allowed span (um)    run r19 (um)          pins
+interface          edge    layer  allowed span (um)    run r26b (um)         pins
 =================  ======  =====  ===================  ====================  ============
 pixel input        west    M4     10 to 74 up          68.3 to 73.9          30
 Bayer output       east    M4     10 to 74 up          64.7 to 69.9          28
@@ -453,8 +453,8 @@ Routing layers
 
 Signals route on M2 to M7 and clocks on M4 to M7, inside the specification's M1 to M7. M1 holds the cells' pins and
 rails. M8 and M9 carry the supply alone. Global routing keeps half of M2, 40% of M3 and 20% of M4 to M7 in reserve, so
-that pin access on M2 and M3 has room and vertical demand moves up to M5. Run r19's global routing had no overflow and
-used M2 to 41%, M3 to 37%, M4 to 24%, M5 to 9%, M6 to 14% and M7 to 0.4%. Clock wires are estimated as M5 during
+that pin access on M2 and M3 has room and vertical demand moves up to M5. Run r26's global routing had no overflow and
+used M2 to 39%, M3 to 36%, M4 to 23%, M5 to 8%, M6 to 13% and M7 to 0.2%. Clock wires are estimated as M5 during
 placement and the tree.
 
 Power grid
@@ -465,7 +465,7 @@ of its own net under its 25 um pad. M8 and M9 are wide power-only straps, and M7
 M1 and M2 rails. Over each SRAM a denser set of M5 straps reaches the macro's M4 supply pins.
 
 =====  ==========  ===========  =====================  ============================
-layer  direction   width (um)   pitch per net (um)     straps per net, run r19
+layer  direction   width (um)   pitch per net (um)     straps per net, run r26b
 =====  ==========  ===========  =====================  ============================
 M1     horizontal  0.018        0.54 (every row edge)  304
 M2     horizontal  0.018        0.54 (every row edge)  304
@@ -499,30 +499,29 @@ bumps (package, bumps and the chip's grid) adds to it and must fit in the same 2
 2.4% to the block and reserves no share for the levels above. What the block leaves is the chip's share, given per rail
 in the integration notes (RMSC integration notes, section Power).
 
-Sign-off's power and IR checks on run r19's final database measured 115.9 mW on the workload at the slow corner, of
-which 45.5 mW in the SRAMs and 28.2 mW of clock. That is 184 mA at peak and 230 mA at 1.25 times peak, about 21 mA for
+Sign-off's power and IR checks on run r26b's final database measured 100.3 mW on the workload at the slow corner, of
+which 46.3 mW in the SRAMs and 12.2 mW of clock. That is 159 mA at peak and 199 mA at 1.25 times peak, about 18 mA for
 each VDD bump. Both rails pass:
 
 =====  ===================  ==========================  =======================
-rail   drop at peak, r19    worst point (um)            limit at peak
+rail   drop at peak, r26b   worst point (um)            limit at peak
 =====  ===================  ==========================  =======================
-VDD    8.2 mV, 1.30%        100.8, 118.0                15.1 mV, 2.4%
-VSS    9.5 mV, 1.50%        100.8, 117.7                15.1 mV, 2.4%
+VDD    9.5 mV, 1.51%        45.1, 115.8                 15.1 mV, 2.4%
+VSS    7.5 mV, 1.19%        330.2, 144.6                15.1 mV, 2.4%
 =====  ===================  ==========================  =======================
 
-VSS is the worse rail and keeps 5.7 mV (0.90 point) of its limit. At 1.25 times peak its drop is 1.88% against the
-specification's 3%. Both worst points lie in the SRAM row, at the tree buffer ``clkbuf_3_3_0_pix_clock_regs`` in the
-channel between ``u_lb2`` and ``u_lb3``, which is where the plan expected the limit to bind.
+VDD is the worse rail and keeps 5.6 mV (0.89 point) of its limit. At 1.25 times peak its drop is 1.89% against the
+specification's 3%. Both worst points lie in the SRAM row, which is where the plan expected the limit to bind. The VDD
+point is the clock buffer of ``u_lb1`` (``u_lb1.u_ram_clock_buffer``) in the channel between ``u_lb0`` and ``u_lb1``,
+and the VSS point is on ``u_map0`` at the east end of the row.
 
-Each line buffer counts 3.92 mW in run r19, its 3.19 mW of Liberty power in the workload plus the 0.73 mW of
-``power.macro_mw``, in 1,404 um2 (2.79 W/mm2). That is 0.08 mW short of the specification's 4.0 mW, because the entry
-was set from a Liberty power of 3.27 mW. The ten line buffers together are 0.8 mW short, under 1% of the block's power,
-which moves the drop by less than 0.02 point. It is listed as the pending item ``sram_power_model``. The two map SRAMs draw 3.16 mW each in 351 um2 (9.0 W/mm2). The rest of
-the core averages 1.8 W/mm2 (70.4 mW in 39,707 um2).
+Each line buffer counts 3.99 to 4.01 mW in run r26b, its 3.18 to 3.20 mW of Liberty power in the workload plus the
+0.81 mW of ``power.macro_mw``, in 1,404 um2 (2.85 W/mm2). The two map SRAMs draw 3.16 mW each in 351 um2 (9.0 W/mm2).
+The rest of the core averages 1.4 W/mm2 (54.0 mW in 39,707 um2).
 
 These figures are estimates. They rest on the kit's typical-only SRAM views and on the specification's SRAM power. The
-flow's own IR run (``make ir``), with every signal toggling in a fifth of its cycles, gave 0.73% (VDD) and 0.98% (VSS)
-at peak on the placed database of the CI run at commit d688bb8, whose flow is run r19's.
+flow's own IR run (``make ir``), with every signal toggling in a fifth of its cycles, gave 0.71% (VDD) and 0.98% (VSS)
+at peak on run r26's placed database.
 
 Clocks, resets and modes
 ------------------------
@@ -568,10 +567,8 @@ Each clock has a tree of its own, rooted at its port. ``pix_clk`` and ``fab_clk`
 ``tck`` when ``test_mode`` is 1. The trees are built by OpenROAD's tree builder from LVT buffers (``BUFx12`` at the
 root, ``BUFx4`` to ``BUFx12`` below) and are routed on M4 to M7.
 
-The flow on main builds the pixel and fabric trees down to leaf clusters, so that a clock gate is a leaf driver of the
-register tree and not the root of a subtree of its own. Release 1.5 (run r19) was built the earlier way, and its
-figures below stay those of the signed-off database until the new tree has passed a whole ``make signoff``. The tree
-stage runs these steps in order.
+The pixel and fabric trees are built down to leaf clusters, so that a clock gate is a leaf driver of the register tree
+and not the root of a subtree of its own. The tree stage runs these steps in order.
 
 #. The SRAM clock pins are taken off the clock net, because the builder would give the macros a tree of their own,
    well apart in time from the registers that feed them.
@@ -601,113 +598,115 @@ stage runs these steps in order.
    collars (run r22), and with the buffer at the pin its wire made every cluster on the feeding net up to 60 ps late
    (run r23).
 
-Setup and hold are repaired after these steps. On run r20's placement the new tree (run r24) used 661 tree buffers,
-4 lifted leaf buffers, 1,074 gate copies and 267 free-cluster buffers on the pixel tree, against r19's 3,483 tree
-buffers, 40 latency buffers, 1,265 dummy loads and 916 gate copies. Its clock group estimate at the tree stage, with
-every gate open, fell from 32.3 mW to 13.1 mW (``runs/r20_r25_clock_tree.rst``). No whole run has built it yet. The clock cells of release 1.5's final netlist, counted by instance name and master,
-are below. The hold ECO made 13 of them SLVT (ten tree buffers, two gate copies and one SRAM clock buffer), and they
-are counted with their LVT masters.
+Setup and hold are repaired after these steps. The clock cells of run r26b's final database, found by following the
+clock nets from the three clock ports, are below. The hold ECO made seven of them SLVT (six ``tck`` leaf buffers and
+one fabric cluster driver), and they are counted with their LVT masters.
 
-===============================  =====  ==================================================
-cell                             count  role
-===============================  =====  ==================================================
-``ICGx3``                        912    the 47 clock gates over 24 registers, split
-``ICGx1``                        4      gates of exactly 24 registers, left as synthesized
-``BUFx12``                       2,879  tree buffers
-``BUFx8``                        662    tree buffers
-``BUFx12``                       52     the builder's latency balancing (40 on
-                                        ``pix_clk``, 12 on ``tck``)
-``BUFx4``, ``BUFx8``, inverters  1,297  the builder's dummy loads
-``BUFx4``                        14     delay stages of the fabric tree
-``BUFx4``                        12     SRAM clock buffers
-``BUFx4``                        2      leaf buffers of registers above the leaves
-``AO22x2``, ``INVx1``            2, 2   test clock muxes
-===============================  =====  ==================================================
+=====================================  ===================  ==============================================
+cell                                   count                role
+=====================================  ===================  ==============================================
+``ICGx5``, ``ICGx4``, ``ICGx3``,       774, 27, 143, 175    the 51 clock gates and their 1,068 copies, one
+``ICGx2``                                                   for each gated leaf cluster
+``BUFx5``, ``BUFx3``                   241, 49              drivers of the free leaf clusters (280 on
+                                                            ``pix_clk``, 10 on ``fab_clk``)
+``BUFx12``                             191                  tree buffers (177 on ``pix_clk``, 3 on
+                                                            ``fab_clk``, 11 on ``tck``)
+``BUFx8``                              520                  leaf buffers of the tree (497 on ``pix_clk``,
+                                                            23 on ``tck``)
+``BUFx12``                             11                   the builder's latency balancing on ``tck``
+``BUFx4``                              11                   delay stages of the fabric tree
+``BUFx8``                              12                   SRAM clock buffers
+``BUFx4``                              3                    leaf buffers of drivers above the leaves
+``BUFx10``, ``BUFx12f`` (SLVT)         1, 1                 input buffers from ``pix_clk`` to its mux
+``AO22x2``, ``INVx1``                  2, 2                 test clock muxes
+``INVx1``                              1                    inverted ``tck`` for ``tdo`` and ``tdo_en``
+=====================================  ===================  ==============================================
 
-In release 1.5 every gate copy drives one ``BUFx12``, which drives two ``BUFx12`` leaf buffers, so the copies hang
-on the free tree about 76 ps ahead of their registers. The 47 split gates drive 13,165 registers, on average 12.8 to
-17.9 a copy depending on the gate. The largest are ``u_disparity.u_gate`` (2,190 registers in 128 copies),
-``u_resampler.u_gate`` (1,838 in 128) and ``u_interp.u_clock_gate`` (1,644 in 128).
+The 51 gates drive 13,261 registers in 1,119 clusters, 11.9 on average. The largest are ``u_disparity.u_gate``
+(2,189 registers in 140 clusters), ``u_resampler.u_gate`` (1,837 in 146) and ``u_interp.u_clock_gate`` (1,646 in
+128). The free clusters hold 3,146 pixel and 179 fabric registers. Release 1.5 hung each of its 916 gate copies on the
+free tree with two levels of ``BUFx12`` below it, and its workload drew 28.2 mW of clock power against run r26b's
+12.2 mW.
 
-The fabric tree's 14 delay stages in run r19 brought its mean arrival from 168.2 ps to 523.7 ps, against the pixel
-tree's 537.3 ps (late arrivals at the slow corner with placement parasitics, taken while the tree stage ran). The two
-means end 13.6 ps apart, inside the 25 ps window.
+The fabric tree's 11 delay stages in run r26 brought its mean arrival from 179.1 ps to 458.0 ps, against the pixel
+tree's 472.3 ps (late arrivals at the slow corner with placement parasitics, taken while the tree stage ran). The two
+means end 14.3 ps apart, inside the 25 ps window.
 
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table gives each clock's latency in the functional mode as the mean of its early and late arrival, so that the
 derates drop out, with placement estimates for the wires. The figures come from the clock report script
-(``make clock-report``), which the sign-off steps ran on run r19's final database.
+(``make clock-report``), which the sign-off steps ran on run r26b's final database.
 
 =========  ======  =========  ========================  =========
 clock      corner  registers  min / mean / max          skew
 =========  ======  =========  ========================  =========
-pix_clk    slow    16,407     445.7 / 490.6 / 529.5     83.8
-SRAMs      slow    12         490.7 / 531.6 / 592.1
-fab_clk    slow    178        493.8 / 496.9 / 502.8     9.0
-tck        slow    215        485.7 / 498.3 / 513.7     28.0
-pix_clk    fast    16,407     264.9 / 290.6 / 322.3     57.4
-SRAMs      fast    12         289.1 / 324.7 / 375.2
-fab_clk    fast    178        284.8 / 287.3 / 292.1     7.3
-tck        fast    215        282.1 / 291.6 / 304.1     22.0
+pix_clk    slow    16,407     405.1 / 425.0 / 445.5     40.4
+SRAMs      slow    12         404.7 / 416.5 / 449.3
+fab_clk    slow    179        420.7 / 429.4 / 433.0     12.4
+tck        slow    215        480.6 / 490.0 / 509.4     28.8
+pix_clk    fast    16,407     248.5 / 260.9 / 275.9     27.4
+SRAMs      fast    12         261.2 / 272.1 / 303.1
+fab_clk    fast    179        240.7 / 246.1 / 248.4     7.7
+tck        fast    215        278.4 / 283.5 / 297.2     18.8
 =========  ======  =========  ========================  =========
 
-All figures are in ps. The three trees share one mean insertion delay within 8 ps at the slow corner. The pixel tree
-spreads its registers over 83.8 ps. Sign-off bounds the port registers alone, each within 5% of the period from its
-clock's mean arrival (44.4 ps for ``pix_clk``, 93.8 ps for ``fab_clk`` and 500 ps for ``tck``). On run r19's final
-database the pixel port register furthest from the mean lies 30.1 ps from it at the slow corner, 14.3 ps inside the
-bound, and sign-off's clock check passed 32 of 32 items over every mode and corner. The spread of the whole pixel tree
-stays open in the pending list as a tree-quality item (``pixel_tree_skew``).
+All figures are in ps. The pixel and fabric trees share one mean insertion delay within 5 ps at the slow corner, and
+``tck`` arrives 65 ps later. The pixel tree spreads its registers over 40.4 ps. Sign-off bounds the port registers
+alone, each within 5% of the period from its clock's mean arrival (44.4 ps for ``pix_clk``, 93.8 ps for ``fab_clk``
+and 500 ps for ``tck``). On run r26b's final database the pixel port register furthest from the mean lies 10.8 ps from
+it at the slow corner, 33.7 ps inside the bound, and sign-off's clock check passed 32 of 32 items over every mode and
+corner.
 
-The tree stage's own skew report (run r19, after the SRAM clock buffers and before repair, with ``test_mode`` free,
-uncertainty included and CRPR taken off) gives a setup skew of 224.0 ps on ``pix_clk``, 70.8 ps on ``fab_clk`` and 561.6
-ps on ``tck``. The ``pix_clk`` figure pairs a register with the clock pin of a split gate, which is clocked early by
-design. The ``tck`` figure holds that clock's 300 ps of setup uncertainty, and its worst pair starts at a lockup latch.
+The tree stage's own skew report (run r26, after the SRAM clock buffers and before repair, with ``test_mode`` free,
+uncertainty included and CRPR taken off) gives a setup skew of 103.1 ps on ``pix_clk``, 77.3 ps on ``fab_clk`` and
+478.8 ps on ``tck``. The ``pix_clk`` figure pairs a register with the clock pin of a gate copy, which drives its
+cluster and is therefore clocked early by design. The ``tck`` figure holds that clock's 300 ps of setup uncertainty,
+and its worst pair starts at a lockup latch.
 
 SRAM clock leads
 ~~~~~~~~~~~~~~~~
 
 The lead is the mean late arrival of an SRAM's collar registers less the late arrival at its clock pin, as the tree
-stage measured it in run r19. The tree stage reports the registers' mean and the lead, and the pin's arrival below is
+stage measured it in run r26. The tree stage reports the registers' mean and the lead, and the pin's arrival below is
 their difference. The flow aims at 80 ps, within the 60 to 100 ps of the plan.
 
 =============  =========================  =====================  =========
 SRAM           registers' mean (ps)       clock pin (ps)         lead (ps)
 =============  =========================  =====================  =========
-``u_lb0``      540.7                      538.0                  2.7
-``u_lb1``      541.1                      537.6                  3.5
-``u_lb2``      539.7                      585.7                  -46.0
-``u_lb3``      539.9                      581.7                  -41.8
-``u_lb4``      541.3                      592.6                  -51.3
-``u_lb5``      538.5                      574.5                  -36.0
-``u_lb6``      529.9                      635.8                  -105.9
-``u_lb7``      535.0                      562.5                  -27.5
-``u_lb8``      535.8                      644.8                  -109.0
-``u_lb9``      536.6                      644.8                  -108.2
-``u_map0``     534.1                      554.2                  -20.1
-``u_map1``     536.6                      540.3                  -3.7
+``u_lb0``      474.7                      455.2                  19.5
+``u_lb1``      473.9                      448.8                  25.1
+``u_lb2``      474.7                      469.0                  5.7
+``u_lb3``      474.2                      457.5                  16.7
+``u_lb4``      473.0                      464.3                  8.7
+``u_lb5``      475.1                      453.5                  21.6
+``u_lb6``      472.3                      449.9                  22.4
+``u_lb7``      471.8                      460.8                  11.0
+``u_lb8``      473.7                      461.0                  12.7
+``u_lb9``      475.5                      466.8                  8.7
+``u_map0``     474.3                      495.7                  -21.4
+``u_map1``     475.4                      453.4                  22.0
 =============  =========================  =====================  =========
 
-No SRAM reached the aim. The clock pins of ``u_lb0`` and ``u_lb1`` lead their registers by 2.7 and 3.5 ps, and the
-other ten arrive after theirs, by 3.7 to 109.0 ps. The twelve buffers hang on six nets of the register tree's third
-level. The three latest pins (``u_lb6``, ``u_lb8`` and ``u_lb9``, 106 to 109 ps late) share
-``clknet_3_3_0_pix_clock_regs`` with ``u_lb3``.
+No SRAM reached the aim. Eleven clock pins lead their registers by 5.7 to 25.1 ps, and the pin of ``u_map0`` arrives
+21.4 ps after its registers. The twelve buffers hang on five tree nets, one for each pair of line
+buffers, and the pair ``u_lb8`` and ``u_lb9`` shares ``clknet_5_31_0_pix_clock`` with both map SRAMs.
 
-The lead was planned so that the macros' input hold would need no string of hold buffers. As built, the late clock
-pins cost no timing. The worst slack over all SRAM input pins in run r19, with parasitics extracted from the final
+The lead was planned so that the macros' input hold would need no string of hold buffers. As built, the short leads
+cost no timing. The worst slack over all SRAM input pins in run r26b, with parasitics extracted from the final
 database (``make final-timing``), is:
 
 =================  ==================  ==================  ==================  ==================
 mode               setup, slow (ps)    hold, slow (ps)     setup, fast (ps)    hold, fast (ps)
 =================  ==================  ==================  ==================  ==================
-func, bist         216.8               51.5                468.6               7.2
-shift, capture     9,054.7             51.5                9,306.4             7.2
+func, bist         132.8               77.7                432.1               9.9
+shift, capture     8,970.6             77.7                9,269.9             9.9
 =================  ==================  ==================  ==================  ==================
 
 Every SRAM pin meets setup and hold in every mode at both corners, so the leads stay as built and the plan's 60 to
 100 ps is not pursued further. The worst setup pins are the write data of ``u_map1``. The thinnest hold is at the fast
-corner on an address pin of ``u_map0`` (7.2 ps), with a write data pin of ``u_lb4`` next at 7.5 ps. These slacks are
+corner on the chip enable of ``u_lb1`` (9.9 ps), with that of ``u_lb5`` next at 13.4 ps. These slacks are
 estimates, because the SRAM model has a typical corner alone. ``make final-timing`` reports them on every routed
 database and fails on a negative one.
 

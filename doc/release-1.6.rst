@@ -1,7 +1,8 @@
 RMSC release 1.6
 ================
 
-Release 1.6 hands the RMSC block to chip integration from run r26b's database (stage ``final``). It carries the BIST
+Release 1.6 hands the RMSC block to chip integration from run r26b's database (stage ``final``), which run r27
+rebuilt byte for byte with one ``make signoff`` from an empty build folder at commit 0fb4d60. It carries the BIST
 status mend and capture timed with ``scan_en`` free, in a new layout with the pixel clock tree that has the clock gates
 as leaf drivers of one register tree. Sign-off gave **SIGNOFF PASS** for ``rmsc`` with 28 checks passed, and our own
 steps passed (run record "Runs r26 and r27: the BIST status and scan_en mends in a new layout").
@@ -18,6 +19,8 @@ outline                336.6 x 168.3 um, 56,650 um2
 sign-off               ``RECORD=1 make signoff``: SIGNOFF PASS, 28 passed; setup +0.37 ps, hold +1.11 ps; no router
                        marker; DRC and LVS clean; clock-pin slew 46.1 ps; IR drop 1.51% and 1.19%; workload power
                        100.3 mW at the slow corner
+rebuild                run r27: ``RECORD=1 make signoff`` from an empty build folder at commit 0fb4d60 in 2 h 22 min,
+                       SIGNOFF PASS, 28 passed, our twelve steps passed; the same final DEF and netlist
 =====================  ==========================================================================================
 
 What changed
@@ -81,7 +84,7 @@ The rows of ``signoff/pending`` at this release, each in short; the file gives e
 - ``hold_shift_gated``: the shift mode's hold pass does not see registers behind clock gates (scan_en held at 1); their shift hold is repaired in the flow's SDC.
 - ``colour_leak``: the vertical resampling filter leaks up to three quarters of the neighbouring colour on coloured edges (design review S1).
 - ``cell_count``: 89,236 synthesized cells against 50,000 planned, inside the locked 100,000; 93,710 after global routing.
-- ``ci_time``: CI took 22 and 28 minutes in clean clones of earlier commits, against an aim of 20 minutes.
+- ``ci_time``: CI took 24 minutes in a clean clone of commit 8ac48dd (22 and 28 minutes in earlier ones), against an aim of 20 minutes.
 - ``eco_not_run``: the ECO stage that adds cells has not run on a routed database; the routing-free hold ECO is a flow stage.
 - ``grt_mode_setup``: after global routing the mode sessions' own estimates give setup below the flow's session (r26: +5.1 ps bist against +6.9 ps); routed and extracted, setup is met (+0.37 ps).
 - ``mutant_28``: the mutant that drops one stage of the BIST state synchronizer survives; it only moves the STATUS BIST fields by about one fab_clk cycle, inside the specification's crossing bound.

@@ -125,11 +125,23 @@ passes utilization at 53.9% (at most 54%), so the pending row for it is gone.
 Run r27: one make signoff from an empty build folder at commit 0fb4d60
 ----------------------------------------------------------------------
 
-We cloned commit 0fb4d60 into a fresh folder and ran ``RECORD=1 make signoff`` from 06:56 UTC, beside r26b's
-sign-off. The clone was moved to commit 314c4ee before its sign-off began; the changes since 0fb4d60 touch only the
-netlist simulations' clock gate models, the pending list, a check of our own and documents, none of them a stage
-input. Every stage line up to the router was the same as r26's, and the router's passes left 18,993, 3,781, 130
-and 0 markers as in r26 (1,936 s).
+We cloned commit 0fb4d60 into a fresh folder with an empty build folder and ran ``RECORD=1 make signoff`` from 06:56
+to 09:18 UTC (2 h 22 min), beside r26b's sign-off at first and a CI run at the end. The clone was moved to commit
+314c4ee before its sign-off began; the changes since 0fb4d60 touch only the netlist simulations' clock gate models,
+the pending list, a check of our own and documents, none of them a stage input. The make ended with status 0::
+
+    SIGNOFF PASS rmsc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff steps: 12 passed, 0 failed
+
+Every stage line was the same as r26's, the router's passes left 18,993, 3,781, 130 and 0 markers in 1,936 s, and
+the hold ECO made the same seven swaps. The final DEF and netlist are r26b's, and so are sign-off's recorded figures
+(``runs/signoff.csv``) and our routed timing summary::
+
+    002f558997c85c44852cb247b02b1af82422cb065fd4c077f24cb57d92955abc  r26b and r27 final.def
+    b7f38fca1f72a653c8ea3cc719592336f03fc1693240e392de545f427ffed649  r26b and r27 final.v
+
+Stage times of r27: synthesis 165 s, global placement 846 s, placement 122 s, tree 902 s, global routing 748 s,
+router 1,945 s (40.2 GB), fill 167 s, hold ECO 452 s.
 
 Figures against release 1.5
 ---------------------------

@@ -276,7 +276,8 @@ routing.
      - 336.6 x 168.3 um
    * - r27
      - 0fb4d60, moved to 314c4ee before sign-off
-     - whole from an empty build folder; the same router result as r26 (four passes, no marker); running
+     - whole from an empty build folder: SIGNOFF PASS, 28 passed, our twelve steps passed; the same final DEF and
+       netlist as r26b
      - +0.37
      - 0
      - 21.6
@@ -363,12 +364,16 @@ pass 2 301 s, pass 3 16 s, no marker), fill 195 s, extraction 43 s, the hold ECO
 checks about 24 minutes (SIGNOFF FAIL, 20 passed). Run r26b, the final stage and sign-off again in that folder at
 0fb4d60, took 48 minutes: SIGNOFF PASS, 28 passed.
 
-Run r27 ran ``make signoff`` from an empty build folder at commit 0fb4d60 (moved to 314c4ee, whose changes touch no
-stage input, before its sign-off), from 06:56 UTC; its record is ``r26_r27_bist_status.rst``.
+Run r27 ran ``make signoff`` once from an empty build folder at commit 0fb4d60 (moved to 314c4ee, whose changes touch
+no stage input, before its sign-off), 06:56 to 09:18 UTC (2 h 22 min): synthesis 165 s, global placement 846 s,
+placement 122 s, the tree stage 902 s and 45 to 90 s a hold pass, global routing 748 s and 91 to 152 s a hold pass,
+the router 1,945 s at 40.2 GB (set-up 131 s, pass 0 664 s, pass 1 866 s, pass 2 258 s, pass 3 14 s, no marker), fill
+167 s, extraction 38 s, the hold ECO 452 s, the net renames 9 s, GDS and netlist 20 s, and sign-off with our own
+checks about 27 minutes beside a CI run: SIGNOFF PASS, 28 passed, and our twelve steps passed.
 
 Records: ``r01_trial_synthesis.rst``, ``r02_r04_placement.rst``, ``r05_r07_first_pass.rst``, ``r08_routed.rst``,
 ``r09_rebuild.rst``, ``r10_flow_time_trials.rst``, ``r11_router_passes.rst``,
 ``r12_current_flow_routed.rst``, ``r13_router_continuation.rst``, ``r15_whole_build.rst``,
 ``r16_r17_map_halo.rst``, ``r18_signoff.rst`` (with ``r18_eco_hold.txt``, the hold ECO's swaps as the stage wrote them),
 ``r19_rebuild.rst``, ``r20_r25_clock_tree.rst``, ``r26_r27_bist_status.rst``.
-Sign-off's own record of the last run's figures (r26b, stage ``final``, SIGNOFF PASS) is ``signoff.csv``, written by ``signoff run --record``.
+Sign-off's own record of the last run's figures (r26b and r27, stage ``final``, SIGNOFF PASS; the same file) is ``signoff.csv``, written by ``signoff run --record``.

@@ -9,26 +9,26 @@ scan, March C- memory BIST under a JTAG TAP, and AHB-Lite registers.
 ![Routed layout](doc/routed.png)
 
 The picture is run r26b's final database (stage `final`: routed, filled, after the routing-free hold ECO and the
-net renames), made by `make picture-routed` at commit 87fc042 with the filler cells left out. The SRAM row runs
+net renames; run r27's final DEF is the same file), made by `make picture-routed` at commit 87fc042 with the filler cells left out. The SRAM row runs
 along the north edge in five facing pairs, with the two map SRAMs stacked a halo apart at its east end, and the logic
 fills the area below it.
 
-**Status: signed off, SIGNOFF PASS for `rmsc` (run r26b, commit 0fb4d60).** The BIST status mend (commit 6065043)
-and capture timed with `scan_en` free went into a new layout with main's flow, whose pixel tree has the clock gates
-as leaf drivers of one register tree. Run r26 built it from an empty build folder at commit 6065043 and routed it with
-no marker, but sign-off could not read its netlist, since 290 nets shared their names with instances. Run r26b ran
-the final stage again in the same build folder at commit 0fb4d60, which renames those nets, and sign-off gave SIGNOFF
-PASS with 28 checks passed. Our own steps passed with the clock gate models of commit 87fc042
-(`runs/r26_r27_bist_status.rst`). Run r27, one `RECORD=1 make signoff` from an empty build folder at commit 0fb4d60
-moved to 314c4ee before its sign-off, had reached its hold ECO with the same router result as r26 when this was written. Release 1.6 (tag `v1.6`, `doc/release-1.6.rst`) goes out from this
+**Status: signed off, SIGNOFF PASS for `rmsc` (run r27, commit 0fb4d60; run r26b gave the same database).** One
+`RECORD=1 make signoff` from an empty build folder in a clean clone of commit 0fb4d60, moved to commit 314c4ee before
+its sign-off (no stage input changed), built the whole level in 2 h 22 min and gave SIGNOFF PASS with 28 checks
+passed, and our own twelve steps passed (`runs/r26_r27_bist_status.rst`). The design carries the BIST status mend
+(commit 6065043) and capture timed with `scan_en` free, in a new layout with main's flow, whose pixel tree has the
+clock gates as leaf drivers of one register tree. Run r26 had built the same layout at 6065043 but failed sign-off on
+290 nets that shared their names with instances; run r26b ran the final stage again in its build folder at 0fb4d60,
+which renames them, and its final DEF and netlist are r27's byte for byte. Release 1.6 (tag `v1.6`, `doc/release-1.6.rst`) goes out from this
 database. The RTL last changed at commit 6065043, and the outline is frozen at 336.6 x 168.3 um (56,650 um2).
 
 ## Targets and results
 
-Every figure below comes from run r26b (`runs/r26_r27_bist_status.rst`: run r26's build folder, an empty one at
-commit 6065043, with the final stage and sign-off again at commit 0fb4d60; stage `final`, results in
-`build/signoff/rmsc_final/`, sign-off's figures in `runs/signoff.csv`) unless a row names another source. Our own
-netlist simulations ran on the same netlist at commit 87fc042.
+Every figure below comes from run r27 (`runs/r26_r27_bist_status.rst`: one `RECORD=1 make signoff` from an empty
+build folder at commit 0fb4d60, sign-off at 314c4ee; stage `final`, results in `build/signoff/rmsc_final/`,
+sign-off's figures in `runs/signoff.csv`) unless a row names another source. Run r26b gave the same database and the
+same figures.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -51,7 +51,7 @@ netlist simulations ran on the same netlist at commit 87fc042.
 | memory BIST through the TAP | all twelve SRAMs pass; a fault is located | passes on the routed netlist; the planted fault reports macro 3, address 77, bit 5 | `make bist-netlist`, `bist-netlist-fault` |
 | bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 17 of 17 items; lines 99.8%, branches 97.2%; mutants 96.7% and 95% (mutants 28 and 105 survive, listed) | sign-off |
 | gate-level simulation, equivalence | bench on both netlists; final equals synthesized | pass (24 of 24; equiv and rtl 6 of 6) | sign-off |
-| flow time | `make signoff` whole inside a session, aim 6 hours | run r26: 2 h 22 min from an empty build folder to the end of sign-off: synthesis 202 s, global placement 923 s, tree 958 s, global routing 760 s, router 2,163 s (41.7 GB), hold ECO 526 s, sign-off with our own checks 24 minutes | runs r26, r27 |
+| flow time | `make signoff` whole inside a session, aim 6 hours | run r27: 2 h 22 min whole from an empty build folder: synthesis 165 s, global placement 846 s, tree 902 s, global routing 748 s, router 1,945 s (40.2 GB), hold ECO 452 s, sign-off with our own checks 27 minutes (beside a CI run) | run r27 |
 | four modes at two corners after routing | SIGNOFF PASS | SIGNOFF PASS, 28 passed (lock, size, structure, design, bench, coverage, equiv, rtl, gatesim, crossings, placement, lvs, grid, power, drc, macros, mutants, electrical, parasitics, corners, slack, ir, constrained, exceptions, clocks, sdc, routing, goals) | sign-off |
 
 Power, IR drop and every slack at an SRAM pin are estimates, since they rest on the typical-only SRAM Liberty and the
@@ -62,12 +62,12 @@ specification's SRAM power figures.
 Closed: specification, interface and design review; bit-exact reference model; full RTL at size; a self-checking
 testbench with coverage and mutants, in CI; constraints for the four modes; the flow through `make` from the RTL to
 GDS; the frozen outline; detailed routing with no marker; LVS and DRC; timing in every mode at both corners, clock
-trees and the electrical rules; SIGNOFF PASS for `rmsc` (run r26b); scan shift and memory BIST simulations on the
+trees and the electrical rules; SIGNOFF PASS for `rmsc` from one `make signoff` on an empty build folder (run r27); scan shift and memory BIST simulations on the
 routed netlist, each seen to fail on a bad input; scan, SLVT, utilization, latency, routed timing, net name and
 power-comparison checks of our own, each seen to fail on a bad input; the routing-free hold ECO as a flow stage
 (`flow/eco_hold.tcl`) and the listed-swap stage (`flow/eco_swap.tcl`, seen to stop on a swap that would change the
 layout); the hand-off views (`make handoff`: GDS, LEF, Liberty at both corners, netlists, SPEF, a standalone SDC for
-each mode and corner), each read back and seen to fail on a damaged view, built from run r26b's database (release
+each mode and corner), each read back and seen to fail on a damaged view, built from run r26b's database, which is run r27's (release
 1.6).
 
 What runs r26 and r27 closed (`runs/r26_r27_bist_status.rst`):
@@ -150,7 +150,7 @@ Open (each in `signoff/pending` with its figure, unless it says otherwise):
   for a -1.84 ps shift miss on the TAP's data register.
 - Hold buffers: 2,254 at the tree stage and 238 after global routing (2,492) against release 1.5's 4,145 at the tree
   stage (`gate_copy_hold`).
-- CI time: 22 and 28 minutes in clean clones of earlier commits, against an aim of 20; synthesis, global placement
+- CI time: 24 minutes (1,414 s, 26 steps passed) in a clean clone of commit 8ac48dd with an empty HOME, beside a sign-off run, against an aim of 20; synthesis, global placement
   and placement run in a row, and global placement spends most of its time in one single-threaded step.
 - The vertical colour leak of the resampler (design review S1); 89,236 synthesized cells against the planned 50,000
   (inside the locked 100,000); mutant 28, which only moves a synchronizer's latency and which the bench cannot reach
