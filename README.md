@@ -158,6 +158,11 @@ Open (each in `signoff/pending` with its figure, unless it says otherwise):
   one stripe width.
 - Global routing's mode sessions put setup below the flow's session (`grt_mode_setup`), and routing took a further
   6.5 ps from the worst path (r26: +6.9 ps after global routing, +0.37 ps routed).
+- Interface rows found too loose while the documents were checked against the RTL, not changed: a `tuser` beat on the
+  edge where the sequencer takes a BIST request starts the stripe, so "BIST wins" holds only to within one `pix_clk`
+  cycle; a register written twice behind a running stripe may also be taken as a mix, not only in consecutive cycles;
+  the 16-cycle configuration window assumes `fab_clk` of at least about 113 MHz. The BIST status mend relies on
+  `pix_rst_n` held low for more than three `fab_clk` cycles, which the integration notes state and nothing checks.
 - The tree stage names each free-cluster buffer and its output net alike; the final stage renames the nets, and the
   tree stage itself is unchanged until its next layout (not in the pending list, since nothing fails).
 
