@@ -1,7 +1,8 @@
 // IEEE 1149.1 test access port with a 4-bit instruction register. Besides IDCODE and BYPASS it carries BIST_CTRL, whose
-// one bit sets the BIST start request at Update-DR, and BIST_STATUS, which captures the BIST result and the fail logs of
-// the twelve SRAM collars. All data registers share one 194-bit shift register, entered at the selected register's
-// length. The controller, the instruction and the start request reset asynchronously with trst_n.
+// one bit sets the BIST start request on the falling edge of tck in Update-DR, and BIST_STATUS, which captures the BIST
+// result and the fail logs of the twelve SRAM collars. All data registers share one 194-bit shift register, entered at
+// the selected register's length. The controller, the instruction and the start request reset asynchronously with
+// trst_n.
 module rmsc_tap (
   input  logic         tck,
   input  logic         trst_n,
@@ -98,7 +99,9 @@ module rmsc_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The instruction is the register's latched parallel output, which the standard updates on the falling edge of tck
+  // in Update-IR, and sets to IDCODE in Test-Logic-Reset
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IR_IDCODE;
     end else if (state == RESET) begin
@@ -145,9 +148,11 @@ module rmsc_tap (
     end
   end
 
-  // The start request must come up low without a tck edge, because tck is idle in the field when trst_n is pulsed at
-  // power-up. It therefore resets asynchronously like the controller.
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The start request is BIST_CTRL's latched parallel output, updated on the falling edge of tck in Update-DR as the
+  // standard has it, so that a request stands from that edge even when tck stops low there or trst_n follows. It must
+  // come up low without a tck edge, because tck is idle in the field when trst_n is pulsed at power-up, and therefore
+  // resets asynchronously like the controller.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_start_req <= 1'b0;
     end else if (state == RESET) begin

@@ -74,7 +74,7 @@ reason = "pix_rst_n asserts asynchronously and is released through the two-flop 
 scheme = "other"
 from = ["trst_n"]
 to = ["u_tap.state", "u_tap.instruction", "bist_start_req", "tdo", "tdo_en"]
-reason = "IEEE 1149.1 TRST, an asynchronous reset of tck flops with no synchronizer. It drives only the asynchronous set or reset pins of eleven flops that are kept off the scan chains: the TAP state (4) and instruction (4) registers and the BIST start request on the rising edge of tck, and tdo and tdo_en on the falling edge. Assertion needs no clock and forces Test-Logic-Reset, IDCODE, no start request and tdo disabled, so it is safe at any time, with tck running or stopped. Release is driven by the tester in step with tck, and the SDC gives trst_n the test port's input delay against tck, so recovery and removal at all eleven pins are timed against tck in every mode and at every corner. The resets run of the bench asserts trst_n during a data scan in mid-stripe and loads an instruction from the first tck after release."
+reason = "IEEE 1149.1 TRST, an asynchronous reset of tck flops with no synchronizer. It drives only the asynchronous set or reset pins of eleven flops that are kept off the scan chains: the TAP state (4) register on the rising edge of tck, and the instruction (4) register, the BIST start request, tdo and tdo_en on the falling edge. Assertion needs no clock and forces Test-Logic-Reset, IDCODE, no start request and tdo disabled, so it is safe at any time, with tck running or stopped. Release is driven by the tester in step with tck, and the SDC gives trst_n the test port's input delay against tck, so recovery and removal at all eleven pins are timed against tck in every mode and at every corner. The resets run of the bench asserts trst_n during a data scan in mid-stripe and loads an instruction from the first tck after release."
 
 # Configuration toggles and ENABLE into pix_clk
 [[crossing]]
