@@ -117,7 +117,7 @@ qualified by one, and is bounded inside the block.
 Hold uncertainty is 8 ps on every clock, and on-chip variation is 5%. The insertion delays were reported on run
 r26b's final database with placement estimates for the wires. The fabric tree is delayed on purpose to match the pixel
 tree, so that the two agree in test mode, where both run on ``tck``. ``tdo`` and ``tdo_en`` change on the falling
-edge of ``tck``.
+edge of ``tck``, and so do the instruction and the BIST start request, in Update-IR and Update-DR.
 
 Resets
 ------
@@ -272,6 +272,7 @@ instruction    code    data register
 =============  ======  ======================================================================================
 IDCODE         0001    32 bits, ``0x1A5C0C0B``
 BIST_CTRL      0100    1 bit. Update-DR with 1 requests a BIST run, and with 0 clears the request.
+                       The request changes on the falling edge of ``tck`` in Update-DR.
 BIST_STATUS    0101    194 bits, the BIST result and the fail log of every SRAM, shifted out LSB first
 BYPASS         1111    1 bit, also selected by every unlisted code
 =============  ======  ======================================================================================

@@ -163,11 +163,12 @@ selects IDCODE and clears the BIST request.
 instruction    code    data register
 =============  ======  =======================================================================================
 IDCODE         0001    32 bits, ``0x1A5C0C0B``
-BIST_CTRL      0100    1 bit; Update-DR with 1 requests one BIST run, and with 0 clears the request. A run
-                       starts on each rise of the request. Outside a run, a rise that lasts at least 2
-                       ``pix_clk`` cycles starts one run once the block is idle, even if the request is cleared
-                       (Update-DR with 0 or Test-Logic-Reset) before then, unless ``pix_rst_n`` is asserted in
-                       between. Capture-DR loads the current request.
+BIST_CTRL      0100    1 bit; Update-DR with 1 requests one BIST run, and with 0 clears the request. The
+                       request changes on the falling edge of ``tck`` in Update-DR, so it stands even if ``tck``
+                       stops low there. A run starts on each rise of the request. Outside a run, a rise that lasts
+                       at least 2 ``pix_clk`` cycles starts one run once the block is idle, even if the request is
+                       cleared (Update-DR with 0 or Test-Logic-Reset) before then, unless ``pix_rst_n`` is asserted
+                       in between. Capture-DR loads the current request.
 BIST_STATUS    0101    194 bits, captured: bit 0 done, bit 1 pass, then 16 bits for macro ``m`` (0 to 11)
                        from bit ``b = 2 + 16m``: ``b+6..b`` lowest failing bit, ``b+14..b+7`` failing address,
                        ``b+15`` fail. Pass and the log read 0 while done is 0. Shifted out LSB first.
@@ -175,5 +176,7 @@ BYPASS         1111    1 bit; also every unlisted code
 =============  ======  =======================================================================================
 
 BIST takes 2,560 operations, about 2.3 us at ``pix_clk``. On an idle block done rises at most 2,600 ``pix_clk``
-cycles after the request rises. ``BIST_STATUS`` captures it within 4 ``tck`` cycles, and ``STATUS`` shows it within
-the crossing time given under Registers.
+cycles after the request rises on the falling edge of ``tck`` in Update-DR. ``BIST_STATUS`` captures it within 4
+``tck`` cycles, and ``STATUS`` shows it within the crossing time given under Registers. A rise a little longer than one
+``pix_clk`` cycle already starts a run in the RTL, because the request's two-flop synchronizer samples it on every
+rising edge of ``pix_clk``, so the 2 cycles in the table leave margin for the crossing.
