@@ -18,10 +18,12 @@ REPORT_DIR := $(RUN_DIR)/reports
 STAMP_DIR := $(RUN_DIR)/stamps
 LIB_DIR := $(RUN_DIR)/lib
 
-# The routed database that the final views, the final timing and sign-off take: the database as detailed routing
-# and fill left it, with the routing-free hold ECO's swaps (final), or with SIGNOFF_STAGE=eco the timing ECO that
-# adds cells and routes them. That ECO stage has run only as a trial on a globally routed database so far.
-SIGNOFF_STAGE ?= final
+# The routed database that the final views, the final timing and sign-off take: by default final_swap, the database
+# as detailed routing and fill left it with the routing-free hold ECO's swaps (final) and then the setup swaps of
+# flow/eco_swaps/final.txt, which name run r28's cells and stop the stage on any other layout. SIGNOFF_STAGE=final
+# takes the database before those swaps, and SIGNOFF_STAGE=eco the timing ECO that adds cells and routes them, which
+# has run only as a trial on a globally routed database so far.
+SIGNOFF_STAGE ?= final_swap
 FINAL_DB := $(BUILD_DIR)/$(SIGNOFF_STAGE).odb
 FINAL_DEF := $(BUILD_DIR)/$(SIGNOFF_STAGE).def
 FINAL_NETLIST := $(BUILD_DIR)/$(SIGNOFF_STAGE).v

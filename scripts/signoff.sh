@@ -2,7 +2,7 @@
 # Sign-off of the routed level and our own checks on it, each a make target; the summary line counts them
 set -u
 cd "$(dirname "$0")/.."
-stage=${SIGNOFF_STAGE:-final}
+stage=${SIGNOFF_STAGE:-final_swap}
 steps=build/signoff_steps_$stage
 mkdir -p "$steps"
 
