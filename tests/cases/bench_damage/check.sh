@@ -33,6 +33,7 @@ fail_mixed|fail_mixed|+test=bist_fault $all_faulty|BIST_FAIL read at
 bist_kept_in_reset|bist_kept_in_reset|+test=narrow,bist_reset|during the reset, gives 00000030;during the reset, gives 00000008;STRIPES reads wrong
 bist_kept_in_reset_failing|bist_kept_in_reset|+test=bist_reset $two_faults|during the reset, gives 00000010;BIST_FAIL reads wrong
 pass_before_done|pass_before_done|+test=flat,bist_capture|BIST_STATUS captures read pass 1 with done 0
+late_update|late_update|+test=framing,bist_update|tck fell in Update-DR gives 0 runs, want 1;from 2 pix_clk cycles on started no passing run;that tck was stopped low in Update-DR
 map_word_used|good|+test=bist_fault $lb3_fault +sram_fault2_inst=u_map1 +sram_fault2_addr=5 +sram_fault2_bit=13 +sram_fault2_value=0|the stripe would use a stuck map word
 same_macro|good|+test=bist_fault $lb3_fault +sram_fault2_inst=u_lb3 +sram_fault2_addr=90 +sram_fault2_bit=13 +sram_fault2_value=0|both stuck bits in one macro
 fault2_incomplete|good|+test=bist_fault $lb3_fault +sram_fault2_inst=u_map1 +sram_fault2_addr=90|sram_fault2_addr or sram_fault2_bit missing

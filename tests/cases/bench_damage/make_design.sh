@@ -104,6 +104,11 @@ case $name in
   pass_before_done)
     damage rmsc_tap.sv 's/bist_pass_sync & bist_done_sync, bist_done_sync};$/bist_pass_sync, bist_done_sync};/'
     ;;
+  # The instruction and the BIST start request load on the rising edge of tck that leaves Update-IR and Update-DR, as
+  # before commit 6e1a81a
+  late_update)
+    damage rmsc_tap.sv '/^  always_ff @(negedge tck or negedge trst_n) begin$/{N;N;/\n      \(instruction <= IR_IDCODE\|bist_start_req <= 1.b0\);$/s/negedge tck/posedge tck/}'
+    ;;
   *)
     echo "bench damage: unknown damage '$name'" >&2
     exit 1
