@@ -42,9 +42,9 @@ step scan-shift-bad make scan-shift-bad
 step bist-netlist make bist-netlist
 step bist-netlist-fault make bist-netlist-fault
 step four-state make four-state
-if [ "$stage" = final ]; then
-  step net-names-bad make net-names-bad
-fi
+case $stage in
+  final | final_swap) step net-names-bad make net-names-bad ;;
+esac
 
 if wait "$signoff_job"; then
   verdict=$(tail -1 $steps/signoff.log)
