@@ -285,6 +285,17 @@ routing.
      - 0
      - 89,236 / 93,710
      - 336.6 x 168.3 um
+   * - r28
+     - 6e1a81a (TAP mend), setup swaps at 4a779ed (``r28_tap_update.rst``)
+     - whole from an empty build folder to ``final`` (-5.30 ps), then 66 setup swaps (``final_swap``) and sign-off:
+       SIGNOFF PASS, 28 passed, at 7e237b9 (73 swaps; the runs at 4a779ed and a54b178 failed slack)
+     - +12.45
+     - 0
+     - 23.1
+     - 0
+     - 0
+     - 89,611 / 94,647
+     - 336.6 x 168.3 um
 
 Stage times
 -----------
@@ -371,9 +382,17 @@ the router 1,945 s at 40.2 GB (set-up 131 s, pass 0 664 s, pass 1 866 s, pass 2 
 167 s, extraction 38 s, the hold ECO 452 s, the net renames 9 s, GDS and netlist 20 s, and sign-off with our own
 checks about 27 minutes beside a CI run: SIGNOFF PASS, 28 passed, and our twelve steps passed.
 
+Run r28 ran ``make final`` once from an empty build folder at commit 6e1a81a, 11:03 to 13:08 UTC (2 h 05 min):
+synthesis 204 s, global placement 920 s, placement 144 s, the tree stage 1,111 s and 57 to 109 s a hold pass, global
+routing 823 s and 118 to 188 s a hold pass, the router 1,955 s at 42.1 GB (set-up 164 s, pass 0 672 s, pass 1 812 s,
+pass 2 246 s, then three short passes, no marker), fill 169 s, extraction 40 s, the hold ECO 877 s and the net
+renames 8 s. In the same folder the swaps took 134 to 200 s, and ``RECORD=1 make signoff`` ran three times (4a779ed
+and a54b178 failed slack, 7e237b9 passed in 44 minutes with our own checks beside it).
+
 Records: ``r01_trial_synthesis.rst``, ``r02_r04_placement.rst``, ``r05_r07_first_pass.rst``, ``r08_routed.rst``,
 ``r09_rebuild.rst``, ``r10_flow_time_trials.rst``, ``r11_router_passes.rst``,
 ``r12_current_flow_routed.rst``, ``r13_router_continuation.rst``, ``r15_whole_build.rst``,
 ``r16_r17_map_halo.rst``, ``r18_signoff.rst`` (with ``r18_eco_hold.txt``, the hold ECO's swaps as the stage wrote them),
-``r19_rebuild.rst``, ``r20_r25_clock_tree.rst``, ``r26_r27_bist_status.rst``.
-Sign-off's own record of the last run's figures (r26b and r27, stage ``final``, SIGNOFF PASS; the same file) is ``signoff.csv``, written by ``signoff run --record``.
+``r19_rebuild.rst``, ``r20_r25_clock_tree.rst``, ``r26_r27_bist_status.rst``, ``r28_tap_update.rst``.
+Sign-off's own record of the last run's figures (r28, stage ``final_swap``) is ``signoff.csv``, written by
+``signoff run --record``.
